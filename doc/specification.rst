@@ -1,0 +1,574 @@
+Mocoa-TAE specification
+=======================
+
+Mocoa-TAE assembles spiral-scan tracks for a wafer surface inspector. Four
+photomultiplier collectors at different scatter angles are digitized by the
+capture block beside us, and each collector's 16-bit samples enter one
+``tae_collector`` partition. The partition resamples them onto a polar grid of
+4,096 angular bins per revolution, filters them along the spot profile and
+merges them by maximum into two track rows held in SRAM. Finished bins go to
+the top level, ``mocoa_tae``, which aligns the four streams, applies a gain per
+collector, thresholds them against a table of radial zones and queues 64-bit
+defect events for a valid/ready output.
+
+The process is IHP SG13G2. The core clock is 117.6 MHz (8.503 ns). We harden
+``tae_collector`` once and place it four times (``u_col0`` to ``u_col3``).
+Port and register details are in the interface description. This document
+gives the behaviour, the clocking, the floorplan and the budgets behind them.
+
+Levels
+------
+
+=================  ==================  ======================================
+level              instances           SRAMs
+=================  ==================  ======================================
+``tae_collector``  ``u_col0``..``3``   4 x RM_IHPSG13_1P_512x64_c2_bm_bist
+``mocoa_tae``      1                   RM_IHPSG13_1P_256x32_c2_bm_bist,
+                                       RM_IHPSG13_1P_256x64_c2_bm_bist
+=================  ==================  ======================================
+
+The matched filter's tap count ``TAPS`` is a parameter of ``tae_collector``
+with a default value. It is chosen from 6 to 12 by the cell count of the
+whole design, and never overridden at instantiation.
+
+Clocks and resets
+-----------------
+
+=========  =======  =========  ====================  =========================
+clock      port     period     uncertainty (setup)   domain
+=========  =======  =========  ====================  =========================
+``clk``    clk      8.503 ns   250 ps                datapath, partitions,
+                                                     SRAMs, BIST
+``pclk``   pclk     20 ns      600 ps                APB slave side
+``tck``    tck      100 ns     600 ps                IEEE 1149.1 TAP
+=========  =======  =========  ====================  =========================
+
+Hold uncertainty is 50 ps on every clock. The three clocks are asynchronous to
+each other. There are no divided or generated clocks.
+
+Resets are ``rst_n`` (core), ``presetn`` (APB) and ``trst_n`` (TAP), all active
+low. Each is asserted asynchronously and released through ``tae_reset_sync``
+in its own domain (two flops). A partition takes the raw ``rst_n`` and
+synchronizes it locally. In ``test_mode`` every reset synchronizer is
+bypassed and the raw port drives the domain reset directly.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone
+   Every core register, the four partitions and both BIST controllers of the
+   core return to their reset state. Both track rows are marked empty and the
+   merge waits for the next bin 0 (see Resynchronization). The event queue is
+   emptied and ``evt_valid`` is low. The APB slave sees the core in reset
+   through a synchronizer on ``pclk``. From then on it ends every transfer at
+   once with ``pslverr`` = 1 and pushes nothing, including a transfer that was
+   already waiting for its response. After release the link is flushed as
+   described below before a transfer is carried to the core.
+
+``presetn`` alone
+   The APB slave and the ``pclk`` halves of both FIFOs are reset. The core
+   keeps all of its registers and the function runs on. The core halves are
+   flushed synchronously by the link flush, and the response of an access in
+   progress is discarded. A write that the core had already carried out stays
+   done.
+
+``trst_n`` alone
+   The TAP goes to Test-Logic-Reset, the instruction becomes IDCODE and the
+   BIST data register is cleared. A BIST run in progress is aborted, which
+   marks both track rows empty and empties the event queue, as a core reset
+   does. The function is otherwise not affected.
+
+No port accepts a transfer while the logic behind it is in reset. While the
+core is in reset the samples and encoder inputs are ignored, ``evt_valid`` is
+low and APB transfers end with an error. While ``presetn`` is low ``pready``
+and ``pslverr`` are low.
+
+APB link flush
+~~~~~~~~~~~~~~
+
+The APB bridge carries each transfer through a request FIFO from ``pclk`` to
+``clk`` and a response FIFO back (``tae_async_fifo``, Gray pointers, four
+entries). Each half of each FIFO is reset only by the reset of its own clock.
+A reset of the other domain reaches it as a synchronous flush through a
+handshake, so no reset of one domain asserts asynchronously inside the other.
+
+#. The ``pclk`` side raises ``flush_req`` when ``presetn`` is released, and
+   whenever it sees the core side's ``core_down`` level through its
+   synchronizer. ``core_down`` is set by the core reset and cleared by the
+   flush.
+#. The core side, on seeing ``flush_req`` through its synchronizer, stops
+   popping requests, drops any response not yet pushed, clears its FIFO halves
+   and raises ``flush_ack``. It also clears ``core_down``.
+#. The ``pclk`` side, on seeing ``flush_ack`` with ``core_down`` low, clears its
+   own halves and drops ``flush_req``. The core side then drops ``flush_ack``.
+#. The ``pclk`` side carries transfers again once it sees ``flush_ack`` low.
+
+While the flush runs a transfer waits with ``pready`` low. While the core is in
+reset, as seen through the synchronizer on ``pclk``, a transfer ends at once
+with ``pslverr`` = 1. A ``presetn`` pulse of any length, down to one ``pclk``
+cycle, runs the whole flush, because ``flush_req`` is held until it is
+acknowledged.
+
+Data path
+---------
+
+The four partitions get the same angle stamp in the same cycle, so their bin
+streams are aligned by construction. One bin per collector per cycle is the
+sustained throughput.
+
+Angle stamp
+~~~~~~~~~~~
+
+``tae_pitch_tracker`` keeps a 24-bit angle ``phi`` in units of 2^-24
+revolution. Its upper 12 bits are the bin index. Each cycle ``phi`` advances
+by the step ``s``::
+
+   phi(t+1) = (phi(t) + s) mod 2^24
+
+A bin is crossed in cycle ``t`` when ``phi(t)[23:12]`` differs from
+``phi(t-1)[23:12]``. Because ``s`` is at most 4,096 while the tracker emits
+bins, at most one bin is crossed per cycle.
+
+The encoder gives the angle ``phi_enc``. The spindle count at the last index
+is held as ``base``, and::
+
+   phi_enc = ((enc_spin_count - base) mod 2^16) * SPIN_SCALE mod 2^24
+
+An update is a cycle in which the registered ``enc_spin_count`` changes or
+``enc_spin_index`` is high. At an index, ``base`` takes the count of that cycle,
+so ``phi_enc`` is 0. At each update the tracker records ``phi_enc``, ``phi``
+and the cycle count. The step is recomputed from the latest update against
+the update used by the previous computation (the reference)::
+
+   d_phi = (phi_enc_latest - phi_enc_ref) mod 2^24
+   err   = (phi_enc_latest - phi_at_latest), as a signed 24-bit difference
+   d_t   = cycles between the two updates (at most 65,535)
+   fast  = d_phi > 4096 * d_t
+   s_new = floor((d_phi + err) / d_t), limited to 0 .. 4096,
+           or to 0 .. 2^20 - 1 when fast
+   r_new = floor(2^24 / s_new), or 2^24 - 1 when s_new is 0
+
+The spindle speed alone decides overspeed (``fast``). The err term only
+steers the step within the limit, so a phase lag at exactly one bin per cycle
+is never mistaken for overspeed.
+
+The division is sequential. It starts in a cycle in which the divider is free
+and an update has occurred since the last start, and ``s``, ``r`` and the
+overspeed flag take the new values together exactly 56 cycles after the
+start. Updates that arrive
+while it runs are merged, because only the latest one is used at the next
+start. The err term pulls ``phi`` onto the encoder without a phase jump. With
+updates at least 64 cycles apart, the loop converges at a rate of 56 / ``d_t``
+per update. Before the first two updates after reset, ``s`` is 0.
+
+At a crossing, the interpolation weight is the fraction of the way from the
+previous sample to the current one at which the bin's boundary lies::
+
+   w = min(4095, ((s - phi(t)[11:0]) * r) >> 12)        (Q0.12)
+
+The stamp for cycle ``t`` holds ``ang_bin`` = ``phi(t)[23:12]``, ``ang_cross``,
+``ang_weight`` = ``w``, ``ang_skip`` and, at a crossing into bin 0,
+``trk_op``. It reaches the partitions three cycles after the encoder ports
+(input register, stamp register, partition input register).
+
+Tracker timing
+~~~~~~~~~~~~~~
+
+Cycle ``n`` is the interval after rising edge ``n``. The encoder ports
+presented in cycle ``n-1`` are registered at edge ``n``, and everything below
+uses the registered values of cycle ``n``.
+
+* ``phi(n) = phi(n-1) + s(n-1)``, where ``s(n-1)`` is the step held in cycle
+  ``n-1``. After reset ``phi``, ``s`` and the reference are 0, ``r`` is
+  2^24 - 1, and the first update only becomes the reference.
+* An update in cycle ``m`` records ``phi_enc(m)``, ``phi(m)`` and ``m``. At an
+  index ``base`` takes the count of cycle ``m`` and ``phi_enc(m)`` is 0.
+* A division starts in cycle ``n`` when no division started in cycles
+  ``n-55`` to ``n-1`` and an update has occurred since the last start (in cycle
+  ``n`` or before). It uses the latest recorded update, which then becomes the
+  reference. ``s`` and ``r`` hold the new values from cycle ``n+56`` on.
+* A crossing in cycle ``n`` uses ``phi(n)``, ``phi(n-1)``, ``s(n-1)`` and
+  ``r(n-1)``. Its stamp is registered at edge ``n+1`` and reaches the
+  partitions' input registers at edge ``n+2``.
+* A sample presented at its port in cycle ``n-1`` is registered by its
+  partition at edge ``n`` and delayed to meet the stamp of cycle ``n`` at edge
+  ``n+2``.
+
+Overspeed and idle
+~~~~~~~~~~~~~~~~~~
+
+The tracker emits no crossing while the step in use came from a division
+with ``fast`` set (overspeed), while
+``CTRL.IDLE`` is set, or while a BIST run is active. ``phi`` keeps moving in all
+three cases. ``STATUS.OVERSPEED`` shows the overspeed condition live, and
+``STATUS.LOST_TRACK`` is set and held by it. The first crossing emitted after
+any suppressed one carries ``ang_skip`` = 1, and so does the first one after
+reset.
+
+Revolution decisions
+~~~~~~~~~~~~~~~~~~~~
+
+At every crossing into bin 0 the tracker decides the row operation for the
+revolution that this bin starts. The radial travel is the signed 24-bit
+difference ``d`` between the registered ``enc_rad_count`` and the reference
+``rad_ref``, and ``PITCH`` is the programmed pitch in radial counts.
+
+========================================  ==========  =======================
+condition                                 operation   then
+========================================  ==========  =======================
+second revolution of a flush              FLUSH2      ``rad_ref`` = count
+abs(d) < PITCH / 2                        HOLD        nothing
+PITCH / 2 <= abs(d) < 3 PITCH / 2         ADVANCE     ``rad_ref`` += PITCH
+                                                      toward the count
+abs(d) >= 3 PITCH / 2                     FLUSH1      next bin 0 is FLUSH2
+========================================  ==========  =======================
+
+``PITCH / 2`` and ``3 PITCH / 2`` are rounded down. The tracker also keeps the
+number ``N`` of the next track to finish (0 after reset). ADVANCE and FLUSH2
+finish track ``N`` and add one. FLUSH1 finishes track ``N`` and adds one.
+HOLD finishes nothing. The combiner labels the finished bins of a
+revolution with the ``N`` that was current at its bin 0.
+
+Resampler
+~~~~~~~~~
+
+``tae_resampler`` keeps the last valid sample ``x_prev``. In a crossing cycle
+with ``smp_valid`` high and sample ``x``, the bin value is::
+
+   v = x_prev + (((x - x_prev) * ang_weight) >>> 12)
+
+with a 17-bit signed difference and an arithmetic shift, so ``v`` lies between
+the two samples. In a crossing cycle with ``smp_valid`` low, the bin is emitted
+on time with ``v = x_prev``, and ``smp_missed`` pulses, which sets
+``STATUS.SMP_MISS`` for that collector. Samples are unsigned. A sample in a
+cycle without a crossing only updates ``x_prev``. After reset ``x_prev`` is 0.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+``tae_matched_filter`` is a symmetric FIR of ``TAPS`` taps. The delay line
+``x[0]`` (newest) to ``x[TAPS-1]`` shifts only on a valid bin. The arithmetic
+runs every cycle with a valid bit, so its latency is fixed in cycles. With
+coefficients ``c[k]`` (16-bit signed, Q1.15), ``k`` from 0 to
+``ceil(TAPS/2) - 1``::
+
+   acc = sum over k < TAPS/2 of c[k] * (x[k] + x[TAPS-1-k])
+         + c[(TAPS-1)/2] * x[(TAPS-1)/2]          (odd TAPS only)
+   y   = clamp((acc + 2^14) >>> 15, 0, 65535)
+
+The output carries the index of its centre bin,
+``(newest index - floor(TAPS/2)) mod 4096``, so defect coordinates do not
+depend on ``TAPS`` or on the bin rate. The filter counts the bins since the
+last ``ang_skip``, reset or BIST run, and marks an output ``fresh`` when all
+``TAPS`` taps come from those bins.
+
+Track merge
+~~~~~~~~~~~
+
+The spot spans three track pitches, so each bin belongs to three tracks. Two
+track rows of 4,096 x 16 bits hold partial maxima. One row is the finishing
+row and the other the middle row. A 64-bit word holds four bins, and a row is
+split over two SRAMs by word parity. SRAM ``2*row + bank`` holds row ``row``
+and bank ``bin[2]``, at address ``bin[11:3]`` and lane ``bin[1:0]``.
+
+Every filtered bin updates both rows:
+
+=========  ==================================  ===============================
+operation  finishing row                       middle row
+=========  ==================================  ===============================
+ADVANCE    emits max(stored, new), stores new  stores max(stored, new)
+HOLD       stores max(stored, new)             stores max(stored, new)
+FLUSH1     emits stored, stores new            held, not written
+FLUSH2     emits stored, stores new            stores max(stored, new)
+=========  ==================================  ===============================
+
+ADVANCE, FLUSH1 and FLUSH2 swap the row roles at the bin 0 that starts their
+revolution. HOLD keeps them. With the swap at both revolutions of a flush the
+older track streams first. For example, after an ADVANCE revolution in which
+row A finished track 8 and took the first look of track 10, row B holds track
+9. A flush then streams B (track 9) in its first revolution and A (track 10)
+in its second.
+
+A word is read once into a word register at the SRAM's pins. Each bin's
+result is written at once with ``A_BM`` selecting its 16-bit lane, and the
+word register takes the same lane, so it always equals the stored word. The
+read of word ``w+2`` is issued from the merge stage's own bin index in the
+first cycle after the last write of word ``w``. At full rate this leaves two
+spare cycles before lane 0 of ``w+2`` needs the data, and more at lower rates,
+so a read and a write never meet on the single port.
+
+Row empty flags
+~~~~~~~~~~~~~~~
+
+Each row has an empty flag. A row marked empty reads as zero. Both rows are
+marked empty after reset, after a BIST run or abort, and at the end of every
+resynchronization. A flag is cleared at a bin 0 only if its row was written at
+all 4,096 bins of the revolution that this bin 0 ends. A held row keeps its
+flag. After a flush that starts from empty rows, both revolutions therefore
+stream zeros, never SRAM contents from before.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+The merge is in resync after reset, after a BIST run or abort, and whenever a
+bin arrives with ``ang_skip`` = 1 (after overspeed or idle). In resync it
+writes and emits nothing. It leaves resync at the first fresh filtered bin with
+index 0. At that bin both rows are marked empty, and the operation of that
+revolution applies. Overspeed that ends within a revolution, or an idle period
+within a revolution, therefore never merges new bins with stale words.
+
+Latency
+~~~~~~~
+
+The latency is counted from the cycle in which a sample is presented at its
+top-level port (``smpN_data``, ``smpN_valid``) to the rising edge that writes
+into both track rows the filtered bin whose newest tap that sample completes.
+
+============================  ======  =====================================
+stage                         edges   edge numbers (port cycle is cycle 0)
+============================  ======  =====================================
+partition input register      1       1
+wait for the angle stamp      2       2, 3
+interpolation                 3       4 to 6
+matched filter                5 or 6  7 to 11 (``TAPS`` <= 8), 7 to 12
+max-combine, row write        2       12, 13 (or 13, 14)
+============================  ======  =====================================
+
+The latency is 13 cycles for ``TAPS`` up to 8 and 14 cycles for ``TAPS`` from 9
+to 12, against the cap of 18, at every bin rate. The finished bin leaves the
+partition at the edge before the row write. ``tae_track_merge`` holds an
+assertion that ties each row write to its sample at this latency, and another
+that flags a read and a write on one SRAM port in one cycle.
+
+Combiner
+~~~~~~~~
+
+``tae_combiner`` takes the four finished-bin streams into FIFOs of four
+entries and pops one bin from each when all four have one. The four heads
+must carry the same bin index; otherwise ``STATUS.ALIGN_ERR`` is set and the
+oldest heads are popped. Each value is scaled by its 16-bit gain (Q8.8) and
+saturated::
+
+   g[c] = min(65535, (value[c] * GAIN[c]) >> 8)
+
+The zone index is ``min(255, track >> ZONE_SHIFT)``. The 32-bit zone word is
+read from the threshold SRAM once per track into a register. Bits 15:0 are the
+threshold of collectors 0 and 1, and bits 31:16 that of collectors 2 and 3.
+Collector ``c`` is above threshold when ``g[c]`` is greater than its threshold.
+A bin is above threshold when any collector is.
+
+Events
+~~~~~~
+
+An event is one run of consecutive above-threshold bins of one track. It is
+sent at the first bin after the run that is below threshold, at the track's
+last bin (4,095), or at the first bin after a gap in the bin stream. Its 64
+bits are:
+
+=======  ================  ==================================================
+bits     field             meaning
+=======  ================  ==================================================
+63:48    ``track``         track number
+47:36    ``start``         first bin of the run
+35:23    ``length``        bins in the run, 1 to 4,096
+22:7     ``peak``          largest scaled value above threshold in the run
+6:3      ``mask``          collectors above threshold anywhere in the run
+2:1      ``peak_col``      collector of the first occurrence of ``peak``
+                           (lowest index within a bin)
+0        ``cut``           the run ended at bin 4,095 or at a gap
+=======  ================  ==================================================
+
+A run and the bin that ends it take at least two bins, so events arrive at
+most once every second cycle. The one exception is a gap, where the event of
+the cut run and one of a single-bin run can come in consecutive cycles.
+
+Event queue
+~~~~~~~~~~~
+
+``tae_event_queue`` is a FIFO of 256 words in a 256x64 SRAM, with a
+two-entry output register and a one-entry write buffer. While the output keeps
+up, events bypass the SRAM. When it backs up, the single port alternates
+between writes and reads, which matches the bound of one event in two cycles.
+The write buffer takes an event that lands in a read slot. An event is dropped
+only when the SRAM, the output register and the write buffer are all full,
+and every dropped event increments ``EVT_DROPS``. ``evt_data`` is stable
+while ``evt_valid`` is high and ``evt_ready`` is low.
+
+Idle, snapshot and registers
+----------------------------
+
+``CTRL.IDLE`` (set after reset) stops the tracker's crossings. Events already
+queued are still offered. ``STATUS.IDLE_READY`` is high when ``IDLE`` is set,
+no crossing has been emitted for 32 cycles, the combiner is empty and the
+event queue is empty with ``evt_valid`` low. Clearing ``IDLE`` makes the next
+crossing carry ``ang_skip``.
+
+A write to ``SNAPSHOT`` captures the free-running cycle counter and the four
+per-collector bin counters at the same edge. A bin counter counts the finished
+bins that its collector delivers to the combiner.
+
+Partition registers (the filter coefficients) sit behind a 16-bit
+configuration bus from the core register block.
+
+Test
+----
+
+Modes
+~~~~~
+
+=========  ==================================================================
+mode       settings
+=========  ==================================================================
+``func``   ``test_mode`` = 0, ``scan_en`` = 0, clocks as above
+``shift``  ``test_mode`` = 1, ``scan_en`` = 1, ``clk``, ``pclk`` and ``tck``
+           driven together by the tester at 25 MHz (40 ns)
+``bist``   clocks as in ``func``, BIST controllers driving the SRAMs'
+           ``A_BIST_*`` ports at core speed
+=========  ==================================================================
+
+Scan
+~~~~
+
+Scan is full. Each partition has 2 chains. Each of the 8 top-level chains runs
+through one partition chain and a segment of top flops. The chains are
+inserted after synthesis and stitched by placement. Following "Round 13 —
+Combined answers" (A8), a lockup latch (``sg13g2_dllrq_1``, reset tied off)
+sits wherever a chain changes clock domain. No chain ends on the first stage
+of a synchronizer. The scan ports stand in the RTL, with outputs tied low
+until insertion.
+
+Test controls follow "Round 13 — Combined answers":
+
+* ``test_mode`` is static for the whole test and ``scan_en`` toggles between
+  shift and capture (A2).
+* Clock gates are ``sg13g2_slgcp_1`` behind ``tae_clock_gate``, with the test
+  enable driven by ``scan_en`` (A4).
+* In ``test_mode`` each reset synchronizer is bypassed by the raw reset port
+  (A3).
+* In ``test_mode`` SRAM read data is replaced by the value of a scan flop in
+  the SRAM wrapper, so no unknown from the macro enters the chains (A11).
+
+Memory BIST
+~~~~~~~~~~~
+
+The TAP holds IDCODE, BYPASS and a BIST data register (start and select in,
+done and fail per SRAM out, 18 of each). One RTL march controller,
+``tae_mbist``, sits in each partition for its four SRAMs and one in the top
+for its two. They drive the ``A_BIST_*`` ports at core speed and test the
+selected SRAMs in parallel with March C- on solid backgrounds::
+
+   up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+
+with data 0 for all zeros and all ones for 1, and every bit mask set.
+
+* A run starts when the synchronized start rises while ``STATUS.IDLE_READY``
+  is high. A start that rises while it is low is refused, sets
+  ``STATUS.BIST_REFUSED``, and needs start to be cleared and set again.
+* While a run is active the tracker emits no crossing.
+* A run, or one aborted by clearing start or by ``trst_n``, marks the rows
+  empty, puts the merges in resync and empties the event queue.
+* A controller sets a SRAM's fail bit at the first miscompare and holds it. It
+  raises done at least one cycle after its last compare. Start and done cross
+  between ``tck`` and ``clk`` through synchronizers. Fail is captured into the
+  data register only where the synchronized done is high, so fail and done
+  are never read apart. Clearing start clears done and fail.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+A partition is ``p`` x ``q``. Its four SRAMs (784.48 x 191.34 um each) stand in
+two rows of two. The north row is R0 with its pins facing down, the south row
+MX with its pins facing up, so both pin edges face a logic band across the
+middle. The read-data capture flops sit in a row along each SRAM's pin edge.
+Signal pins are grouped at the northeast corner of the east edge, beside the
+north SRAM row, on Metal3 and Metal5. Signals route on Metal1 to Metal5, and
+the supply grid uses Metal5 and TopMetal1.
+
+``q`` is set by two SRAM heights, the logic band and the margins, and ``p`` by
+two SRAM widths, the gap between them and the margins. The logic band is
+sized from the synthesized cell area at 53% utilization, counting the free
+core area beside the SRAMs. The figures of each floorplan are in the run
+records.
+
+Top
+~~~
+
+The outline is an L. The capture block takes the northeast quarter of the
+bounding box (x >= W/2, y >= H/2), which is kept free of cells, routing and
+pins. The partitions form a column on the west and one more on the south.
+``u_col1`` is at the southwest corner, ``u_col2`` and ``u_col3`` above it, and
+``u_col0`` east of ``u_col1``. ``u_col0`` and ``u_col1`` are placed R0, and
+``u_col2`` and ``u_col3`` MX. Channels between partitions are 30 um.
+
+The top's own logic and its two SRAMs fill the strip above ``u_col0`` and east
+of ``u_col2``, under the notch's south-facing edge. Collectors 0 and 1 enter
+on the notch's south-facing edge and collectors 2 and 3 on its west-facing
+edge. Events leave on the south edge, down the gap east of ``u_col0``, so that
+no channel carries two partitions' interfaces. Encoders, APB, JTAG, test
+pins, ``clk`` and ``rst_n`` sit on the west edge.
+
+The outline is solved at RTL freeze from the synthesized areas of both
+levels, the partition's 53% and gaps at their routing minimum::
+
+   W = 2 (p + margin + w_e)
+   H = 3 q + 2 x 30 + 2 margin
+
+Power
+-----
+
+A partition carries Metal1 followpins, horizontal Metal5 straps and vertical
+TopMetal1 straps, with its supply pins on TopMetal1. Metal5 straps cross the
+SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The top adds its
+own Metal1, Metal5 and TopMetal1 grid in the strip and the channels, and
+horizontal TopMetal2 over the whole L, joined to the partitions' TopMetal1
+pins. Supply enters at five TopMetal2 taps per rail on the west and south
+edges, none within 200 um of the notch.
+
+The drop limit is 2% at 1.25 times peak power, so the limit at peak power is
+2 / 1.25 = 1.6%. Drops add through the levels, so 0.4% goes to the
+partition, fed at its pins, and 1.2% to the top, fed at the taps with the
+partitions' current included. Peak power is the power of the sustained
+workload run: full-rate scanning of a dense-defect wafer with all collectors
+active and the event queue writing.
+
+Timing budgets
+--------------
+
+Setup is checked at slow 1.08 V 125 C and hold at fast 1.32 V -40 C, with 5%
+OCV derates and the uncertainties above.
+
+=================================  ====================  ===================
+interface                          budget outside        clock
+=================================  ====================  ===================
+samples ``smp*``                   3.0 ns in             ``clk``
+encoders ``enc_*``                 3.8 ns in             ``clk``
+events ``evt_data``, ``evt_valid``  4.25 ns out          ``clk``
+``evt_ready``                      4.25 ns in            ``clk``
+APB                                8 ns each way         ``pclk``
+=================================  ====================  ===================
+
+Every partition input is captured by a flop and every output leaves a flop,
+so the top's wires get most of the period. The partition's port budgets are
+set from the top's floorplan. The longest top wire is ``u_col3``'s
+interface, about 480 um down the gap plus the strip. At roughly 0.5 ns per mm
+with repeaters this takes well under 1 ns, so each partition input may take
+3.0 ns of the period outside and each output 3.0 ns, which leaves the
+partition's own input and output paths 5.25 ns after the 250 ps uncertainty.
+The sample inputs cross the top straight from the ports, so they get the
+port's 3.0 ns plus 1.0 ns of top wire, 4.0 ns in all.
+
+The tightest single path is the SRAM read. The slow corner gives 6.42 ns from
+clock to ``A_DOUT`` at a sharp clock, and 6.81 ns with 0.19 ns of clock slew
+and the 5% derate. So::
+
+   8.503 - 0.25 - 6.81 - 0.15 (setup) = 1.29 ns
+
+remains for wire and for the SRAM clock arriving later than the capture
+flop's. The SRAM clock pins are built early relative to their capture flops,
+and the capture flops stand at the SRAM's pins.
+
+Cross-domain paths are bounded with ``set_max_delay -ignore_clock_latency``
+of at most 8 ns and have no hold check.
