@@ -188,7 +188,8 @@ uses the registered values of cycle ``n``.
   ``n`` or before). It uses the latest recorded update, which then becomes the
   reference. ``s`` and ``r`` hold the new values from cycle ``n+56`` on.
 * A crossing in cycle ``n`` uses ``phi(n)``, ``phi(n-1)``, ``s(n-1)`` and
-  ``r(n-1)``. Its stamp is registered at edge ``n+1`` and reaches the
+  ``r(n-1)``, and is suppressed by the overspeed flag of cycle ``n-1``, which
+  came with the step that moved ``phi``. Its stamp is registered at edge ``n+1`` and reaches the
   partitions' input registers at edge ``n+2``.
 * A sample presented at its port in cycle ``n-1`` is registered by its
   partition at edge ``n`` and delayed to meet the stamp of cycle ``n`` at edge
