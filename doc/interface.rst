@@ -238,8 +238,14 @@ BIST start while the function runs      Refused, ``BIST_REFUSED`` set, no
 any order or overlap                    after both are released, and the first
                                         transfer after it completes normally.
 APB transfer in the first ``pclk``      Waits with ``pready`` low until the
-cycle after ``presetn`` or core reset   flush ends, then completes normally.
-ends
+cycle after ``presetn`` ends            flush ends, then completes normally.
+APB transfer in the first ``pclk``      The ``pclk`` side sees the core in
+cycles after ``rst_n`` ends             reset through its synchronizer for
+                                        up to three ``pclk`` cycles after
+                                        ``rst_n`` rises, and a transfer that
+                                        starts then ends with ``pslverr`` = 1.
+                                        A later one waits for the flush and
+                                        completes normally.
 Event transfer in the first cycle       ``evt_valid`` is low for at least the
 after ``rst_n`` ends                    pipeline latency, so no transfer.
 ======================================  ======================================

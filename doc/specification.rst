@@ -179,8 +179,9 @@ presented in cycle ``n-1`` are registered at edge ``n``, and everything below
 uses the registered values of cycle ``n``.
 
 * ``phi(n) = phi(n-1) + s(n-1)``, where ``s(n-1)`` is the step held in cycle
-  ``n-1``. After reset ``phi``, ``s`` and the reference are 0, ``r`` is
-  2^24 - 1, and the first update only becomes the reference.
+  ``n-1``. After reset ``phi``, ``s`` and the reference are 0, and ``r`` is
+  2^24 - 1. The first update becomes the reference. It also counts as a
+  start for the divider, but leaves ``s`` and ``r`` unchanged.
 * An update in cycle ``m`` records ``phi_enc(m)``, ``phi(m)`` and ``m``. At an
   index ``base`` takes the count of cycle ``m`` and ``phi_enc(m)`` is 0.
 * A division starts in cycle ``n`` when no division started in cycles
@@ -203,8 +204,8 @@ with ``fast`` set (overspeed), while
 ``CTRL.IDLE`` is set, or while a BIST run is active. ``phi`` keeps moving in all
 three cases. ``STATUS.OVERSPEED`` shows the overspeed condition live, and
 ``STATUS.LOST_TRACK`` is set and held by it. The first crossing emitted after
-any suppressed one carries ``ang_skip`` = 1, and so does the first one after
-reset.
+any cycle with overspeed, idle or an active BIST run carries ``ang_skip`` = 1,
+and so does the first one after reset.
 
 Revolution decisions
 ~~~~~~~~~~~~~~~~~~~~
@@ -391,8 +392,10 @@ two-entry output register and a one-entry write buffer. While the output keeps
 up, events bypass the SRAM. When it backs up, the single port alternates
 between writes and reads, which matches the bound of one event in two cycles.
 The write buffer takes an event that lands in a read slot. An event is dropped
-only when the SRAM, the output register and the write buffer are all full,
-and every dropped event increments ``EVT_DROPS``. ``evt_data`` is stable
+only when the SRAM and the write buffer are full and both output entries are
+held or already claimed by a read issued in that cycle. During a stall the
+first drop therefore comes at the 260th event waiting. Every dropped event
+increments ``EVT_DROPS``. ``evt_data`` is stable
 while ``evt_valid`` is high and ``evt_ready`` is low.
 
 Idle, snapshot and registers

@@ -177,7 +177,6 @@ class PitchTracker:
         self.result = None  # landing cycle, step, recip, fast
 
         self.skip_pending = True
-        self.was_idle = False
         self.track = 0
         self.rad_ref = 0
         self.flush_pending = False
@@ -201,8 +200,9 @@ class PitchTracker:
             self.latest = (phi_enc, self.phi, n)
             if self.reference is None:
                 # The first update after reset sets the reference and
-                # does not occupy the divider.
+                # occupies the divider without a result.
                 self.reference = (phi_enc, n)
+                self.last_start = n
             else:
                 self.update_pending = True
         self.last_count = spin_count
@@ -212,16 +212,14 @@ class PitchTracker:
             self.start_division(n)
 
         # CROSSING
-        if self.was_idle and not idle:
+        if self.fast or idle:
             self.skip_pending = True
-        self.was_idle = idle
         stamp = None
         new_bin = self.phi >> 12
         if new_bin != previous_phi >> 12:
             # Suppression follows the fast flag that came with the step
             # which moved phi into this bin, so s, r and fast of cycle n-1.
             if self.fast or idle:
-                self.skip_pending = True
                 self.suppressed.append(new_bin)
             else:
                 weight = min(4095, ((self.step - (self.phi & 0xFFF)) * self.recip) >> 12)
