@@ -169,7 +169,7 @@ bit   name                type  meaning
                                 collector
 6     ``ALIGN_ERR``       W1C   the combiner's four heads disagreed
 7     ``IDLE_READY``      RO    idle and drained, a BIST run may start
-8     ``BIST_ACTIVE``     RO    a BIST run is active
+8     ``BIST_ACTIVE``     RO    a BIST start was accepted and is held
 9     ``BIST_REFUSED``    W1C   a BIST start came while not idle-ready
 ====  ==================  ====  ==============================================
 

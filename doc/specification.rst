@@ -60,9 +60,9 @@ Reset of one domain alone
    core return to their reset state. Both track rows are marked empty and the
    merge waits for the next bin 0 (see Resynchronization). The event queue is
    emptied and ``evt_valid`` is low. The APB slave sees the core in reset
-   through a synchronizer on ``pclk``. From then on it ends every transfer at
-   once with ``pslverr`` = 1 and pushes nothing, including a transfer that was
-   already waiting for its response. After release the link is flushed as
+   through a synchronizer on ``pclk``. From then on it ends every transfer
+   after at most one wait state with ``pslverr`` = 1 and pushes nothing,
+   including a transfer that was already waiting for its response. After release the link is flushed as
    described below before a transfer is carried to the core.
 
 ``presetn`` alone
@@ -74,7 +74,9 @@ Reset of one domain alone
 
 ``trst_n`` alone
    The TAP goes to Test-Logic-Reset, the instruction becomes IDCODE and the
-   BIST data register is cleared. A BIST run in progress is aborted, which
+   BIST data register is cleared. Because ``trst_n`` is released through the
+   TAP's reset synchronizer, the TAP leaves Test-Logic-Reset only from the
+   third rising edge of ``tck`` after ``trst_n`` rises. A BIST run in progress is aborted, which
    marks both track rows empty and empties the event queue, as a core reset
    does. The function is otherwise not affected.
 
@@ -104,8 +106,8 @@ handshake, so no reset of one domain asserts asynchronously inside the other.
 #. The ``pclk`` side carries transfers again once it sees ``flush_ack`` low.
 
 While the flush runs a transfer waits with ``pready`` low. While the core is in
-reset, as seen through the synchronizer on ``pclk``, a transfer ends at once
-with ``pslverr`` = 1. A ``presetn`` pulse of any length, down to one ``pclk``
+reset, as seen through the synchronizer on ``pclk``, a transfer ends after at
+most one wait state with ``pslverr`` = 1. A ``presetn`` pulse of any length, down to one ``pclk``
 cycle, runs the whole flush, because ``flush_req`` is held until it is
 acknowledged.
 
@@ -157,9 +159,8 @@ and an update has occurred since the last start, and ``s``, ``r`` and the
 overspeed flag take the new values together exactly 56 cycles after the
 start. Updates that arrive
 while it runs are merged, because only the latest one is used at the next
-start. The err term pulls ``phi`` onto the encoder without a phase jump. With
-updates at least 64 cycles apart, the loop converges at a rate of 56 / ``d_t``
-per update. Before the first two updates after reset, ``s`` is 0.
+start. The err term pulls ``phi`` onto the encoder without a phase jump.
+Before the first two updates after reset, ``s`` is 0.
 
 At a crossing, the interpolation weight is the fraction of the way from the
 previous sample to the current one at which the bin's boundary lies::

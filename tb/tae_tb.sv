@@ -1,0 +1,1415 @@
+// Self-checking testbench of the Mocoa-TAE top level.
+`timescale 1ns/1ps
+
+module tae_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_STATUS      = 12'h008;
+  localparam logic [11:0] ADDR_SPIN_SCALE  = 12'h00C;
+  localparam logic [11:0] ADDR_PITCH       = 12'h010;
+  localparam logic [11:0] ADDR_ZONE_SHIFT  = 12'h014;
+  localparam logic [11:0] ADDR_TRACK       = 12'h018;
+  localparam logic [11:0] ADDR_EVT_DROPS   = 12'h01C;
+  localparam logic [11:0] ADDR_GAIN0       = 12'h020;
+  localparam logic [11:0] ADDR_SNAPSHOT    = 12'h030;
+  localparam logic [11:0] ADDR_SNAP_CYCLES = 12'h034;
+  localparam logic [11:0] ADDR_SNAP_BINS0  = 12'h038;
+  localparam logic [11:0] ADDR_STEP        = 12'h048;
+  localparam logic [11:0] ADDR_COEF        = 12'h100;
+  localparam logic [11:0] ADDR_ZONE        = 12'h800;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4D544145;
+  localparam logic [31:0] IDCODE_VALUE = 32'h10001A2B;
+
+  // STATUS fields
+  localparam logic [31:0] BIT_OVERSPEED    = 32'h001;
+  localparam logic [31:0] BIT_LOST_TRACK   = 32'h002;
+  localparam logic [31:0] MASK_SMP_MISS    = 32'h03C;
+  localparam logic [31:0] BIT_ALIGN_ERR    = 32'h040;
+  localparam logic [31:0] BIT_IDLE_READY   = 32'h080;
+  localparam logic [31:0] BIT_BIST_ACTIVE  = 32'h100;
+  localparam logic [31:0] BIT_BIST_REFUSED = 32'h200;
+
+  // TAP
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_MBIST  = 4'h8;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+  localparam int MBIST_LENGTH = 37;
+  localparam logic [17:0] ALL_SRAMS = 18'h3FFFF;
+
+  // BENCH LIMITS
+  localparam int LATENCY_CYCLES = 13;   // shortest sample-to-row latency
+  localparam int QUEUE_WORDS = 259;     // SRAM, output register and write buffer
+  localparam int DRAIN_CYCLES = 2500;
+  localparam int APB_WAIT_LIMIT = 400;
+  localparam int MAX_FAILURES = 12;
+
+  // Score modes
+  localparam int SCORE_OFF = 0;
+  localparam int SCORE_EXACT = 1;
+  localparam int SCORE_SUBSEQUENCE = 2;
+  localparam int SCORE_PREFIX = 3;
+
+  // CLOCKS
+  real clk_period_ns = 8.503;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic tck = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 8.503;
+    #3.1;
+    forever begin
+      clk = 1'b1;
+      #(clk_period_ns / 2.0);
+      clk = 1'b0;
+      #(clk_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #7.3;
+    forever begin
+      pclk = 1'b1;
+      #10.0;
+      pclk = 1'b0;
+      #10.0;
+    end
+  end
+
+  initial begin
+    #23.9;
+    forever begin
+      tck = 1'b1;
+      #50.0;
+      tck = 1'b0;
+      #50.0;
+    end
+  end
+
+  // DESIGN
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic trst_n = 1'b1;
+  logic [127:0] port_word = '0;   // stimulus line as seen on the ports
+  logic evt_ready = 1'b1;
+  logic [11:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+
+  wire [63:0] evt_data;
+  wire evt_valid;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  wire tdo;
+  wire [7:0] scan_out;
+
+  mocoa_tae dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .smp0_data      (port_word[79:64]),
+    .smp1_data      (port_word[95:80]),
+    .smp2_data      (port_word[111:96]),
+    .smp3_data      (port_word[127:112]),
+    .smp0_valid     (port_word[60]),
+    .smp1_valid     (port_word[61]),
+    .smp2_valid     (port_word[62]),
+    .smp3_valid     (port_word[63]),
+    .enc_spin_count (port_word[55:40]),
+    .enc_spin_index (port_word[56]),
+    .enc_rad_count  (port_word[39:16]),
+    .evt_data       (evt_data),
+    .evt_valid      (evt_valid),
+    .evt_ready      (evt_ready),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .paddr          (paddr),
+    .psel           (psel),
+    .penable        (penable),
+    .pwrite         (pwrite),
+    .pwdata         (pwdata),
+    .prdata         (prdata),
+    .pready         (pready),
+    .pslverr        (pslverr),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out)
+  );
+
+  // RESULTS
+  int failures = 0;
+  longint cycle = 0;
+  real deadline_ns = 2.0e6;
+
+  bit finished = 1'b0;
+
+  function automatic void fail(input string what);
+    if (finished) return;
+    failures++;
+    $display("FAIL %s (cycle %0d, %0.1f ns)", what, cycle, $realtime);
+    if (failures >= MAX_FAILURES) begin
+      finished = 1'b1;
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // Ends the run at once, for checks after which nothing can follow
+  task automatic stop(input string what);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("FAIL %s (cycle %0d, %0.1f ns)", what, cycle, $realtime);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    forever #1000.0;
+  endtask
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      if (failures == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic void extend_deadline(input real nanoseconds);
+    deadline_ns = $realtime + nanoseconds;
+  endfunction
+
+  // Watchdog
+  initial begin
+    forever begin
+      #10000.0;
+      if ($realtime > deadline_ns) stop("watchdog: the run made no progress in time");
+    end
+  end
+
+  // RESET MONITORS
+  int core_reset_edges = 0;       // clk edges with rst_n low, in the current reset
+  int core_run_cycles = 0;        // clk edges since rst_n rose
+  bit events_armed = 1'b0;
+  bit apb_armed = 1'b0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      core_reset_edges++;
+      core_run_cycles = 0;
+    end else begin
+      core_reset_edges = 0;
+      core_run_cycles++;
+    end
+  end
+
+  // APB bus rules
+  always @(negedge pclk) begin
+    if (apb_armed) begin
+      if (!presetn && (pready || pslverr)) fail("pready and pslverr low while presetn is low");
+      if (!(presetn && psel && penable && pready && !pwrite) && prdata != 32'd0)
+        fail($sformatf("prdata zero outside a read's last cycle: 0x%08h", prdata));
+    end
+  end
+
+  // CASE DATA
+  string case_name = "";
+  logic [127:0] stim_lines [$];
+  logic [63:0] expected_events [$];
+  logic [43:0] config_writes [$];     // address, data
+  logic [75:0] expected_reads [$];    // address, value, mask
+  int meta_cycles = -1;
+  int meta_events = -1;
+  int meta_taps = -1;
+  real meta_rate = 0.0;
+  int idle_on [$];
+  int idle_off [$];
+
+  function automatic bit is_blank(input string line);
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == "#") return 1'b1;
+      if (line[i] != " " && line[i] != "\t" && line[i] != "\n" && line[i] != "\r") return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic load_meta(input string name);
+    int fd;
+    string line;
+    int first;
+    int second;
+    real value;
+    meta_cycles = -1;
+    meta_events = -1;
+    meta_taps = -1;
+    meta_rate = 0.0;
+    idle_on.delete();
+    idle_off.delete();
+    fd = $fopen({"tests/cases/", name, "/meta.txt"}, "r");
+    if (fd == 0) stop($sformatf("case files present: tests/cases/%s/meta.txt missing", name));
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "cycles %d", first) == 1) meta_cycles = first;
+      else if ($sscanf(line, "events %d", first) == 1) meta_events = first;
+      else if ($sscanf(line, "taps %d", first) == 1) meta_taps = first;
+      else if ($sscanf(line, "rate %f", value) == 1) meta_rate = value;
+      else if ($sscanf(line, "idle %d %d", first, second) == 2) begin
+        idle_on.push_back(first);
+        idle_off.push_back(second);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case(input string name);
+    int fd;
+    string line;
+    logic [127:0] word;
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] mask;
+    case_name = name;
+    load_meta(name);
+
+    // Stimulus
+    stim_lines.delete();
+    fd = $fopen({"tests/cases/", name, "/stim.hex"}, "r");
+    if (fd == 0) stop($sformatf("case files present: tests/cases/%s/stim.hex missing", name));
+    while ($fscanf(fd, "%h", word) == 1) stim_lines.push_back(word);
+    $fclose(fd);
+    if (stim_lines.size() == 0) stop($sformatf("case %s: stim.hex is empty", name));
+    if (meta_cycles >= 0 && meta_cycles != stim_lines.size())
+      fail($sformatf("case %s: stim.hex has %0d lines, meta.txt says %0d", name, stim_lines.size(), meta_cycles));
+    if (stim_lines[0][63:16] != 48'd0)
+      fail($sformatf("case %s: line 0 of stim.hex is not idle", name));
+
+    // Expected events
+    expected_events.delete();
+    fd = $fopen({"tests/cases/", name, "/events.hex"}, "r");
+    if (fd == 0) stop($sformatf("case files present: tests/cases/%s/events.hex missing", name));
+    while ($fscanf(fd, "%h", word) == 1) expected_events.push_back(word[63:0]);
+    $fclose(fd);
+    if (meta_events >= 0 && meta_events != expected_events.size())
+      fail($sformatf("case %s: events.hex has %0d events, meta.txt says %0d", name, expected_events.size(), meta_events));
+
+    // Register writes
+    config_writes.delete();
+    fd = $fopen({"tests/cases/", name, "/config.txt"}, "r");
+    if (fd == 0) stop($sformatf("case files present: tests/cases/%s/config.txt missing", name));
+    while ($fgets(line, fd) > 0) begin
+      if (is_blank(line)) continue;
+      if ($sscanf(line, "W 0x%h 0x%h", addr, value) == 2 || $sscanf(line, "W %h %h", addr, value) == 2)
+        config_writes.push_back({addr, value});
+      else stop($sformatf("case %s: config.txt line not understood: %s", name, line));
+    end
+    $fclose(fd);
+    if (config_writes.size() == 0 || config_writes[$] != {ADDR_CTRL, 32'd0})
+      fail($sformatf("case %s: config.txt does not end by clearing CTRL.IDLE", name));
+
+    // Register reads
+    expected_reads.delete();
+    fd = $fopen({"tests/cases/", name, "/expect.txt"}, "r");
+    if (fd == 0) stop($sformatf("case files present: tests/cases/%s/expect.txt missing", name));
+    while ($fgets(line, fd) > 0) begin
+      if (is_blank(line)) continue;
+      if ($sscanf(line, "R 0x%h 0x%h 0x%h", addr, value, mask) == 3 || $sscanf(line, "R %h %h %h", addr, value, mask) == 3)
+        expected_reads.push_back({addr, value, mask});
+      else stop($sformatf("case %s: expect.txt line not understood: %s", name, line));
+    end
+    $fclose(fd);
+
+    $display("case %s: %0d lines, %0d events, %0d writes, %0d reads, rate %0.4f, taps %0d, %0d idle windows",
+             name, stim_lines.size(), expected_events.size(), config_writes.size(), expected_reads.size(),
+             meta_rate, meta_taps, idle_on.size());
+  endtask
+
+  // APB MASTER
+  bit apb_busy = 1'b0;
+
+  task automatic apb_claim();
+    while (apb_busy) @(posedge pclk);
+    apb_busy = 1'b1;
+  endtask
+
+  task automatic apb_release();
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    apb_busy = 1'b0;
+  endtask
+
+  // Setup phase is driven by the caller, this finishes the transfer
+  task automatic apb_complete(output logic [31:0] rdata, output bit error, output int waits);
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    waits = 0;
+    @(negedge pclk);
+    while (!pready) begin
+      waits++;
+      if (waits > APB_WAIT_LIMIT) stop($sformatf("APB transfer to 0x%03h ends", paddr));
+      @(negedge pclk);
+    end
+    rdata = prdata;
+    error = pslverr;
+    @(posedge pclk);
+    #1;
+  endtask
+
+  task automatic apb_access(input logic [11:0] addr, input bit write, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int waits);
+    apb_claim();
+    @(posedge pclk);
+    #1;
+    paddr = addr;
+    pwrite = write;
+    pwdata = write ? wdata : 32'd0;
+    psel = 1'b1;
+    penable = 1'b0;
+    apb_complete(rdata, error, waits);
+    apb_release();
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    apb_access(addr, 1'b1, data, rdata, error, waits);
+    if (error) fail($sformatf("APB write to 0x%03h ends without pslverr", addr));
+    if (waits == 0) fail($sformatf("APB write to 0x%03h has a wait state", addr));
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    int waits;
+    apb_access(addr, 1'b0, 32'd0, data, error, waits);
+    if (error) fail($sformatf("APB read of 0x%03h ends without pslverr", addr));
+    if (waits == 0) fail($sformatf("APB read of 0x%03h has a wait state", addr));
+  endtask
+
+  task automatic apb_check(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                           input string name);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", name, addr, data, value, mask));
+  endtask
+
+  task automatic apb_check_unmapped(input logic [11:0] addr, input bit write);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    apb_access(addr, write, 32'd0, data, error, waits);
+    if (!error) fail($sformatf("unmapped address 0x%03h gives pslverr on %s", addr, write ? "write" : "read"));
+    if (data != 32'd0) fail($sformatf("unmapped address 0x%03h reads 0, got 0x%08h", addr, data));
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit_us,
+                             input string name);
+    logic [31:0] data;
+    real limit_ns;
+    limit_ns = $realtime + limit_us * 1000.0;
+    apb_read(ADDR_STATUS, data);
+    while ((data & mask) != value) begin
+      if ($realtime > limit_ns) begin
+        fail($sformatf("%s: STATUS 0x%08h after %0d us", name, data, limit_us));
+        return;
+      end
+      #500.0;
+      apb_read(ADDR_STATUS, data);
+    end
+  endtask
+
+  // TAP MASTER
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Both scans start and end in Run-Test/Idle
+  task automatic tap_ir_scan(input logic [3:0] instruction, output logic [3:0] captured);
+    bit out;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, instruction[i], out);
+      captured[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured[1:0] != 2'b01) fail($sformatf("IR capture ends in 01, got %04b", captured));
+  endtask
+
+  task automatic tap_dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  // Scans that stop in Pause after split bits, then resume through Exit2
+  task automatic tap_ir_scan_paused(input logic [3:0] instruction, input int split, output logic [3:0] captured);
+    bit out;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == split - 1 || i == 3, instruction[i], out);
+      captured[i] = out;
+      if (i == split - 1) begin
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+      end
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (captured[1:0] != 2'b01) fail($sformatf("IR capture through Pause-IR ends in 01, got %04b", captured));
+  endtask
+
+  task automatic tap_dr_scan_paused(input int length, input int split, input logic [63:0] data_in,
+                                    output logic [63:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == split - 1 || i == length - 1, data_in[i], out);
+      data_out[i] = out;
+      if (i == split - 1) begin
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+      end
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  // TMS stays high while the TAP reset synchronizer releases, two tck edges
+  task automatic tap_leave_reset();
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic check_idcode(input string name);
+    logic [63:0] captured;
+    tap_dr_scan(32, 64'd0, captured);
+    if (captured[31:0] != IDCODE_VALUE) fail($sformatf("%s: IDCODE reads 0x%08h", name, captured[31:0]));
+  endtask
+
+  task automatic mbist_scan(input bit start, input logic [17:0] select, output bit start_held,
+                            output logic [17:0] done, output logic [17:0] failed);
+    logic [63:0] captured;
+    tap_dr_scan(MBIST_LENGTH, {45'd0, select, start}, captured);
+    start_held = captured[0];
+    done = captured[18:1];
+    failed = captured[36:19];
+  endtask
+
+  // EVENT SCOREBOARD
+  int score_mode = SCORE_OFF;
+  bit judging = 1'b0;
+  int events_received = 0;
+  int events_judged = 0;
+  int next_expected = 0;
+  int events_missing = 0;
+  int events_extra = 0;
+  int stalled_cycles = 0;
+  bit hold_pending = 1'b0;
+  logic [63:0] hold_data = '0;
+
+  function automatic void score_reset(input int mode);
+    score_mode = mode;
+    judging = (mode != SCORE_OFF);
+    events_received = 0;
+    events_judged = 0;
+    next_expected = 0;
+    events_missing = 0;
+    events_extra = 0;
+  endfunction
+
+  function automatic void take_event(input logic [63:0] data);
+    int found;
+    events_received++;
+    if (!judging) return;
+    events_judged++;
+    case (score_mode)
+      SCORE_EXACT, SCORE_PREFIX: begin
+        if (next_expected < expected_events.size()) begin
+          if (data != expected_events[next_expected])
+            fail($sformatf("event %0d matches events.hex: got %016h, expected %016h",
+                           next_expected, data, expected_events[next_expected]));
+          next_expected++;
+        end else begin
+          if (score_mode == SCORE_PREFIX) fail($sformatf("prefix event %0d lies within events.hex", events_judged));
+          events_extra++;
+        end
+      end
+      SCORE_SUBSEQUENCE: begin
+        found = -1;
+        for (int i = next_expected; i < expected_events.size(); i++) begin
+          if (expected_events[i] == data) begin
+            found = i;
+            break;
+          end
+        end
+        if (found >= 0) begin
+          if (events_extra > 0)
+            fail($sformatf("event %016h comes in order, after an event outside events.hex", data));
+          events_missing += found - next_expected;
+          next_expected = found + 1;
+        end else begin
+          events_extra++;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Event port rules and transfers
+  always @(negedge clk) begin
+    if (events_armed) begin
+      if (!rst_n || core_run_cycles == 0) begin
+        if (!rst_n && core_reset_edges >= 1 && evt_valid) fail("evt_valid low while rst_n is low");
+        hold_pending = 1'b0;
+      end else begin
+        if (core_run_cycles <= LATENCY_CYCLES && evt_valid)
+          fail("evt_valid low for the pipeline latency after rst_n rises");
+        if (hold_pending) begin
+          if (!evt_valid) fail("evt_valid stays high until the transfer");
+          else if (evt_data != hold_data) fail($sformatf("evt_data stable while stalled: %016h became %016h", hold_data, evt_data));
+        end
+        if (evt_valid && evt_ready) take_event(evt_data);
+        if (evt_valid && !evt_ready) stalled_cycles++;
+        hold_pending = evt_valid && !evt_ready;
+        hold_data = evt_data;
+      end
+    end
+  end
+
+  // STIMULUS REPLAY
+  int replay_line = -1;
+  bit replay_done = 1'b0;
+
+  task automatic replay(input int line_count, input int stop_after_events);
+    replay_done = 1'b0;
+    replay_line = -1;
+    extend_deadline((line_count + 40000) * clk_period_ns + 2.0e5);
+    for (int line = 0; line < line_count; line++) begin
+      @(posedge clk);
+      #1;
+      port_word = stim_lines[line];
+      replay_line = line;
+      foreach (idle_on[i]) begin
+        if (idle_on[i] == line) fork apb_write(ADDR_CTRL, 32'd1); join_none
+        if (idle_off[i] == line) fork apb_write(ADDR_CTRL, 32'd0); join_none
+      end
+      if (stop_after_events > 0 && events_judged >= stop_after_events) break;
+    end
+
+    // Events seen one cycle after the last line still come from the replayed lines
+    @(posedge clk);
+    @(posedge clk);
+    if (score_mode == SCORE_PREFIX) judging = 1'b0;
+    replay_done = 1'b1;
+  endtask
+
+  // BRING-UP
+  task automatic power_on_reset();
+    port_word = '0;
+    evt_ready = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    repeat (3) @(posedge tck);
+    apb_armed = 1'b1;
+    events_armed = 1'b1;
+    #13.0;
+    trst_n = 1'b1;
+    @(posedge pclk);
+    #4.0;
+    presetn = 1'b1;
+    repeat (3) @(posedge clk);
+    #2.0;
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic apply_config();
+    extend_deadline(config_writes.size() * 1000.0 + 1.0e5);
+    foreach (config_writes[i]) apb_write(config_writes[i][43:32], config_writes[i][31:0]);
+    repeat (16) @(posedge clk);
+  endtask
+
+  task automatic check_expected_reads();
+    foreach (expected_reads[i])
+      apb_check(expected_reads[i][75:64], expected_reads[i][63:32], expected_reads[i][31:0],
+                $sformatf("expect.txt line %0d", i + 1));
+  endtask
+
+  function automatic logic [31:0] field_mask(input logic [11:0] addr, input int taps);
+    if (addr == ADDR_CTRL) return 32'h1;
+    if (addr == ADDR_SPIN_SCALE || addr == ADDR_PITCH) return 32'hFF_FFFF;
+    if (addr == ADDR_ZONE_SHIFT) return 32'hF;
+    if (addr >= ADDR_GAIN0 && addr <= ADDR_GAIN0 + 12'hC) return 32'hFFFF;
+    if (addr >= ADDR_COEF && addr < ADDR_COEF + 12'h80 && int'(addr[4:2]) < (taps + 1) / 2) return 32'hFFFF;
+    if (addr >= ADDR_ZONE && addr < ADDR_ZONE + 12'h400) return 32'hFFFF_FFFF;
+    return 32'h0;
+  endfunction
+
+  // Every RW register that the case wrote still holds its last value
+  task automatic check_config_readback();
+    logic [31:0] last_value [logic [11:0]];
+    logic [11:0] addr;
+    foreach (config_writes[i]) begin
+      addr = {config_writes[i][43:34], 2'b00};
+      if (field_mask(addr, meta_taps) != 32'h0) last_value[addr] = config_writes[i][31:0];
+    end
+    foreach (last_value[a]) apb_check(a, last_value[a], field_mask(a, meta_taps), "configuration kept");
+  endtask
+
+  task automatic drain_and_judge();
+    extend_deadline(DRAIN_CYCLES * clk_period_ns + expected_reads.size() * 1000.0 + 1.0e5);
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    check_expected_reads();
+    if (score_mode == SCORE_EXACT && next_expected != expected_events.size())
+      fail($sformatf("all events of events.hex arrive: %0d of %0d", next_expected, expected_events.size()));
+    $display("case %s: %0d events received, %0d from events.hex, %0d after them", case_name,
+             events_received, next_expected, events_extra);
+  endtask
+
+  // SNAPSHOT
+  task automatic take_snapshot(output logic [31:0] cycles, output logic [3:0][31:0] bin_counts,
+                               output longint first_cycle, output longint last_cycle);
+    logic [31:0] data;
+    first_cycle = cycle;
+    apb_write(ADDR_SNAPSHOT, 32'd0);
+    last_cycle = cycle;
+    apb_read(ADDR_SNAP_CYCLES, cycles);
+    for (int c = 0; c < 4; c++) apb_read(ADDR_SNAP_BINS0 + 12'(4 * c), bin_counts[c]);
+    for (int c = 1; c < 4; c++)
+      if (bin_counts[c] != bin_counts[0]) fail($sformatf("snapshot bin counters agree: %0d against %0d", bin_counts[c], bin_counts[0]));
+    apb_read(ADDR_SNAPSHOT, data);
+    if (data != 32'd0) fail($sformatf("SNAPSHOT reads as 0, got 0x%08h", data));
+  endtask
+
+  bit measure_done = 1'b0;
+
+  task automatic measure_rate();
+    logic [31:0] cycles_first;
+    logic [31:0] cycles_second;
+    logic [3:0][31:0] bin_counts_first;
+    logic [3:0][31:0] bin_counts_second;
+    longint unused_first;
+    longint unused_last;
+    int unsigned window;
+    real rate;
+    real lowest;
+    measure_done = 1'b0;
+    wait (events_received >= 1 || replay_done);
+    if (events_received == 0) begin
+      fail("snapshot window opens with the first event");
+      measure_done = 1'b1;
+      return;
+    end
+    repeat (64) @(posedge clk);
+    take_snapshot(cycles_first, bin_counts_first, unused_first, unused_last);
+    wait (next_expected >= expected_events.size() || replay_done);
+    take_snapshot(cycles_second, bin_counts_second, unused_first, unused_last);
+    window = cycles_second - cycles_first;
+    lowest = 1.0e9;
+    for (int c = 0; c < 4; c++) begin
+      rate = real'(bin_counts_second[c] - bin_counts_first[c]) / real'(window);
+      if (rate < lowest) lowest = rate;
+    end
+    if (window < 1000) fail($sformatf("snapshot window spans at least 1000 cycles, got %0d", window));
+    if (case_name == "workload") $display("FIGURE bins_per_cycle %0.4f", lowest);
+    $display("case %s: %0.4f bins per cycle over %0d cycles", case_name, lowest, window);
+    if (meta_rate > 0.0 && (lowest < meta_rate * 0.98 || lowest > meta_rate * 1.02))
+      fail($sformatf("bins per cycle %0.4f match the case rate %0.4f", lowest, meta_rate));
+    measure_done = 1'b1;
+  endtask
+
+  // TEST: REPLAY OF ONE CASE
+  task automatic test_replay(input string name, input bit measure);
+    load_case(name);
+    port_word = stim_lines[0];
+    apply_config();
+    score_reset(SCORE_EXACT);
+    replay_done = 1'b0;
+    measure_done = 1'b1;
+    if (measure && idle_on.size() == 0) begin
+      fork measure_rate(); join_none
+    end
+    replay(stim_lines.size(), 0);
+    drain_and_judge();
+    wait (measure_done);
+  endtask
+
+  // TEST: EVENT STALLS
+  bit long_stall_over = 1'b0;
+
+  task automatic stall_driver();
+    int stall_left;
+    int long_start;
+    logic [31:0] drops;
+    longint give_up;
+    stall_left = 0;
+    long_start = expected_events.size() - 2 * QUEUE_WORDS;
+    if (long_start > expected_events.size() / 4) long_start = expected_events.size() / 4;
+    if (long_start < 1) long_start = 1;
+
+    // Short random stalls
+    while (events_received < long_start && !replay_done) begin
+      @(posedge clk);
+      #1;
+      if (stall_left > 0) begin
+        evt_ready = 1'b0;
+        stall_left--;
+      end else if ($urandom_range(15) == 0) begin
+        evt_ready = 1'b0;
+        stall_left = $urandom_range(3);
+      end else begin
+        evt_ready = 1'b1;
+      end
+    end
+    evt_ready = 1'b1;
+    if (stalled_cycles == 0) fail("short stalls hold back an offered event");
+    apb_read(ADDR_EVT_DROPS, drops);
+    if (drops != 0) fail($sformatf("short stalls drop no event, EVT_DROPS %0d", drops));
+
+    // One long stall until the queue overflows
+    @(posedge clk);
+    #1;
+    evt_ready = 1'b0;
+    $display("long stall from cycle %0d after %0d events", cycle, events_received);
+    give_up = -1;
+    drops = 0;
+    while (drops < 4) begin
+      repeat (64) @(posedge clk);
+      apb_read(ADDR_EVT_DROPS, drops);
+      if (replay_done && give_up < 0) give_up = cycle + 2000;
+      if (give_up >= 0 && cycle > give_up) break;
+    end
+    @(posedge clk);
+    #1;
+    evt_ready = 1'b1;
+    $display("long stall ends at cycle %0d with EVT_DROPS %0d", cycle, drops);
+    if (drops == 0) fail("long stall overflows the event queue");
+    long_stall_over = 1'b1;
+  endtask
+
+  task automatic test_stalls();
+    logic [31:0] drops;
+    logic [31:0] again;
+    int missing;
+    load_case("stalls");
+    port_word = stim_lines[0];
+    apply_config();
+    score_reset(SCORE_SUBSEQUENCE);
+    replay_done = 1'b0;
+    long_stall_over = 1'b0;
+    fork stall_driver(); join_none
+    replay(stim_lines.size(), 0);
+    wait (long_stall_over);
+    drain_and_judge();
+
+    // Missing events are exactly the dropped ones
+    missing = events_missing + (expected_events.size() - next_expected);
+    apb_read(ADDR_EVT_DROPS, drops);
+    $display("case stalls: %0d events missing, EVT_DROPS %0d", missing, drops);
+    if (drops != missing) fail($sformatf("EVT_DROPS %0d equals the %0d missing events", drops, missing));
+    if (missing == 0) fail("long stall loses events");
+
+    // EVT_DROPS keeps its count on read and clears on any write
+    apb_read(ADDR_EVT_DROPS, again);
+    if (again != drops) fail($sformatf("EVT_DROPS keeps its count on read: %0d then %0d", drops, again));
+    apb_write(ADDR_EVT_DROPS, 32'h0000_5A5A);
+    apb_check(ADDR_EVT_DROPS, 32'd0, 32'hFFFF_FFFF, "EVT_DROPS cleared by a write");
+  endtask
+
+  // TEST: RESETS OF ONE DOMAIN
+  bit noise_on = 1'b0;
+
+  task automatic sample_noise();
+    forever begin
+      @(posedge clk);
+      #1;
+      if (noise_on) begin
+        port_word[127:64] = {$urandom, $urandom};
+        port_word[63:60] = 4'hF;
+      end
+    end
+  endtask
+
+  // One-cycle presetn pulse while a read waits, then a read in the first cycle after it
+  task automatic presetn_pulse_check(input int waits_before);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    apb_claim();
+    @(posedge pclk);
+    #1;
+    paddr = ADDR_ZONE_SHIFT;
+    pwrite = 1'b0;
+    psel = 1'b1;
+    penable = 1'b0;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    repeat (waits_before) begin
+      @(negedge pclk);
+      if (pready) fail("read before the presetn pulse still waits");
+      @(posedge pclk);
+    end
+    #1;
+    presetn = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    paddr = ADDR_ID;
+    psel = 1'b1;
+    apb_complete(data, error, waits);
+    apb_release();
+    if (error || data != ID_VALUE)
+      fail($sformatf("read in the first cycle after presetn gets ID: 0x%08h, pslverr %0d", data, error));
+    if (waits == 0) fail("read in the first cycle after presetn waits for the link flush");
+    apb_check(ADDR_SPIN_SCALE, expected_config(ADDR_SPIN_SCALE, 32'h100), 32'hFF_FFFF, "no stale response after presetn");
+  endtask
+
+  function automatic logic [31:0] expected_config(input logic [11:0] addr, input logic [31:0] reset_value);
+    logic [31:0] value = reset_value;
+    foreach (config_writes[i]) if (config_writes[i][43:32] == addr) value = config_writes[i][31:0];
+    return value;
+  endfunction
+
+  // trst_n in the middle of a BYPASS scan, then a scan from the first cycle after it
+  task automatic trst_pulse_check();
+    logic [3:0] captured_ir;
+    bit out;
+    tap_ir_scan(IR_BYPASS, captured_ir);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    repeat (12) tap_step(1'b0, 1'b1, out);
+    #20.0;
+    trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    #30.0;
+    trst_n = 1'b1;
+    tap_leave_reset();
+    check_idcode("IDCODE selected after trst_n");
+  endtask
+
+  task automatic core_reset_check();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int events_at_release;
+
+    // Write waiting for its response when rst_n falls
+    noise_on = 1'b1;
+    repeat (64) @(posedge clk);
+    apb_claim();
+    @(posedge pclk);
+    #1;
+    paddr = ADDR_GAIN0 + 12'h8;
+    pwrite = 1'b1;
+    pwdata = 32'h0000_BEEF;
+    psel = 1'b1;
+    penable = 1'b0;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    #2;
+    rst_n = 1'b0;
+    waits = 0;
+    @(negedge pclk);
+    while (!pready && waits <= APB_WAIT_LIMIT) begin
+      waits++;
+      @(negedge pclk);
+    end
+    error = pslverr;
+    @(posedge pclk);
+    #1;
+    apb_release();
+    if (!error) fail("write waiting when rst_n falls ends with pslverr");
+    if (waits > 8) fail($sformatf("write waiting when rst_n falls ends soon after, took %0d waits", waits));
+
+    // Transfers while the core is in reset end at once with an error
+    apb_access(ADDR_ID, 1'b0, 32'd0, data, error, waits);
+    if (!error || waits > 1) fail($sformatf("read in core reset ends at once with pslverr: %0d waits, pslverr %0d", waits, error));
+    apb_access(ADDR_GAIN0 + 12'hC, 1'b1, 32'h0000_1111, data, error, waits);
+    if (!error || waits > 1) fail($sformatf("write in core reset ends at once with pslverr: %0d waits, pslverr %0d", waits, error));
+    noise_on = 1'b0;
+    @(posedge clk);
+    #1;
+    port_word = stim_lines[0];
+    repeat (16) @(posedge clk);
+
+    // Read in the first cycle after rst_n rises
+    apb_claim();
+    @(posedge pclk);
+    #1;
+    rst_n = 1'b1;
+    events_at_release = events_received;
+    paddr = ADDR_GAIN0 + 12'h8;
+    pwrite = 1'b0;
+    psel = 1'b1;
+    penable = 1'b0;
+    apb_complete(data, error, waits);
+    apb_release();
+    $display("read in the first cycle after rst_n: pslverr %0d, data 0x%08h, %0d waits", error, data, waits);
+    if (!error && data != 32'h100) fail($sformatf("read after rst_n gets the reset GAIN2, got 0x%08h", data));
+
+    // No stale transfer and every register back at its reset value
+    apb_check(ADDR_GAIN0 + 12'h8, 32'h100, 32'hFFFF_FFFF, "GAIN2 after rst_n, the cut write dropped");
+    apb_check(ADDR_GAIN0 + 12'hC, 32'h100, 32'hFFFF_FFFF, "GAIN3 after rst_n, the refused write dropped");
+    apb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after rst_n");
+    apb_check(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after rst_n");
+    apb_check(ADDR_SPIN_SCALE, 32'h100, 32'hFFFF_FFFF, "SPIN_SCALE after rst_n");
+    apb_check(ADDR_TRACK, 32'h0, 32'hFFFF_FFFF, "TRACK after rst_n");
+    apb_check(ADDR_STEP, 32'h0, 32'hFFFF_FFFF, "STEP after rst_n");
+    apb_check(ADDR_EVT_DROPS, 32'h0, 32'hFFFF_FFFF, "EVT_DROPS after rst_n");
+    apb_check(ADDR_STATUS, 32'h0, ~BIT_IDLE_READY, "STATUS after rst_n");
+    if (events_received != events_at_release) fail("no event transfer after rst_n before the function restarts");
+  endtask
+
+  bit resets_mid_done = 1'b0;
+  int resets_lines = 0;
+
+  task automatic test_resets(input string name);
+    load_case(name);
+    port_word = stim_lines[0];
+    apply_config();
+    check_config_readback();
+    fork sample_noise(); join_none
+
+    // presetn and trst_n alone while the function runs
+    score_reset(SCORE_EXACT);
+    resets_lines = stim_lines.size();
+    resets_mid_done = 1'b0;
+    fork
+      begin
+        wait (replay_line >= resets_lines / 4);
+        presetn_pulse_check(1);
+        wait (replay_line >= resets_lines / 2);
+        presetn_pulse_check(3);
+        wait (replay_line >= 3 * resets_lines / 4);
+        trst_pulse_check();
+        resets_mid_done = 1'b1;
+      end
+    join_none
+    replay(resets_lines, 0);
+    wait (resets_mid_done);
+    drain_and_judge();
+    check_config_readback();
+    apb_check(ADDR_EVT_DROPS, 32'd0, 32'hFFFF_FFFF, "no event dropped through presetn and trst_n");
+
+    // rst_n alone while samples flow
+    score_reset(SCORE_OFF);
+    core_reset_check();
+
+    // Function restarts from a clean state
+    apply_config();
+    score_reset(SCORE_PREFIX);
+    replay(resets_lines, 24);
+    repeat (200) @(posedge clk);
+    $display("case %s after rst_n: %0d events judged", name, events_judged);
+    if (events_judged == 0) fail("events flow again after rst_n");
+  endtask
+
+  // TEST: MEMORY BIST
+  task automatic bist_run(input logic [17:0] select, input string name);
+    bit start_held;
+    logic [17:0] done;
+    logic [17:0] failed;
+    logic [31:0] status;
+    real limit_ns;
+    mbist_scan(1'b1, select, start_held, done, failed);
+    #1000.0;
+    apb_read(ADDR_STATUS, status);
+    if ((status & BIT_BIST_ACTIVE) == 0) fail($sformatf("%s: STATUS.BIST_ACTIVE during the run", name));
+    limit_ns = $realtime + 300000.0;
+    do begin
+      #5000.0;
+      mbist_scan(1'b1, select, start_held, done, failed);
+    end while ((done & select) != select && $realtime < limit_ns);
+    if (!start_held) fail($sformatf("%s: MBIST start reads back as held", name));
+    if (done != select) fail($sformatf("%s: done bits 0x%05h, selected 0x%05h", name, done, select));
+    if (failed != 18'd0) fail($sformatf("%s: fail bits 0x%05h on good SRAMs", name, failed));
+
+    // Clearing start clears done and fail
+    mbist_scan(1'b0, select, start_held, done, failed);
+    wait_status(BIT_BIST_ACTIVE, 32'd0, 5, {name, ": BIST_ACTIVE low once start is cleared"});
+    mbist_scan(1'b0, select, start_held, done, failed);
+    if (start_held || done != 18'd0 || failed != 18'd0)
+      fail($sformatf("%s: clearing start clears done and fail: start %0d done 0x%05h fail 0x%05h", name, start_held, done, failed));
+  endtask
+
+  bit refusal_done = 1'b0;
+
+  task automatic refused_start_check();
+    bit start_held;
+    logic [17:0] done;
+    logic [17:0] failed;
+    logic [31:0] status;
+    wait (events_received >= 2 || replay_done);
+    mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+    #3000.0;
+    apb_read(ADDR_STATUS, status);
+    if ((status & BIT_BIST_REFUSED) == 0) fail("start while the function runs sets BIST_REFUSED");
+    if ((status & BIT_BIST_ACTIVE) != 0) fail("start while the function runs starts no BIST run");
+    mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+    if (done != 18'd0) fail($sformatf("refused start gives no done, got 0x%05h", done));
+    refusal_done = 1'b1;
+  endtask
+
+  task automatic test_bist();
+    logic [3:0] captured_ir;
+    logic [63:0] captured;
+    bit start_held;
+    logic [17:0] done;
+    logic [17:0] failed;
+    logic [31:0] status;
+    extend_deadline(3.0e6);
+
+    // IDCODE, BYPASS
+    tap_reset();
+    check_idcode("IDCODE after a TAP reset");
+    tap_ir_scan(IR_BYPASS, captured_ir);
+    tap_dr_scan(9, 64'h16D, captured);
+    if (captured[8:0] != {8'h6D, 1'b0}) fail($sformatf("BYPASS delays tdi by one bit: 0x%03h", captured[8:0]));
+    tap_ir_scan(4'h5, captured_ir);
+    tap_dr_scan(9, 64'h0B2, captured);
+    if (captured[8:0] != {8'hB2, 1'b0}) fail($sformatf("unused code 0x5 selects BYPASS: 0x%03h", captured[8:0]));
+    tap_ir_scan_paused(IR_BYPASS, 2, captured_ir);
+    tap_dr_scan(9, 64'h0C5, captured);
+    if (captured[8:0] != {8'hC5, 1'b0}) fail($sformatf("BYPASS loaded through Pause-IR: 0x%03h", captured[8:0]));
+    tap_ir_scan(IR_IDCODE, captured_ir);
+    check_idcode("IDCODE instruction");
+    tap_dr_scan_paused(32, 13, 64'd0, captured);
+    if (captured[31:0] != IDCODE_VALUE) fail($sformatf("IDCODE through Pause-DR reads 0x%08h", captured[31:0]));
+
+    // Capture-DR straight to Exit1-DR and Update-DR
+    tap_step(1'b1, 1'b0, start_held);
+    tap_step(1'b0, 1'b0, start_held);
+    tap_step(1'b1, 1'b0, start_held);
+    tap_step(1'b1, 1'b0, start_held);
+    tap_step(1'b0, 1'b0, start_held);
+    check_idcode("IDCODE after an empty DR scan");
+
+    // Runs on every SRAM and on a few
+    wait_status(BIT_IDLE_READY, BIT_IDLE_READY, 20, "IDLE_READY after reset");
+    tap_ir_scan(IR_MBIST, captured_ir);
+    mbist_scan(1'b0, 18'd0, start_held, done, failed);
+    if (start_held || done != 18'd0 || failed != 18'd0)
+      fail($sformatf("MBIST register clear after reset: start %0d done 0x%05h fail 0x%05h", start_held, done, failed));
+    bist_run(ALL_SRAMS, "BIST on all SRAMs");
+    bist_run(18'h3_0881, "BIST on SRAMs 0, 7, 11, 16, 17");
+
+    // Abort by clearing start
+    mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+    #3000.0;
+    wait_status(BIT_BIST_ACTIVE, BIT_BIST_ACTIVE, 5, "BIST_ACTIVE before the abort by start");
+    mbist_scan(1'b0, ALL_SRAMS, start_held, done, failed);
+    wait_status(BIT_BIST_ACTIVE, 32'd0, 10, "abort by clearing start ends the run");
+    mbist_scan(1'b0, ALL_SRAMS, start_held, done, failed);
+    if (done != 18'd0 || failed != 18'd0) fail("aborted run by start leaves no done or fail");
+
+    // Abort by trst_n while the arrays hold ones
+    mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+    #6000.0;
+    wait_status(BIT_BIST_ACTIVE, BIT_BIST_ACTIVE, 5, "BIST_ACTIVE before the abort by trst_n");
+    @(negedge tck);
+    #20.0;
+    trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    #30.0;
+    trst_n = 1'b1;
+    tap_leave_reset();
+    wait_status(BIT_BIST_ACTIVE, 32'd0, 5, "trst_n aborts the run");
+    check_idcode("IDCODE selected after the abort");
+    tap_ir_scan(IR_MBIST, captured_ir);
+    mbist_scan(1'b0, 18'd0, start_held, done, failed);
+    if (start_held || done != 18'd0 || failed != 18'd0)
+      fail($sformatf("trst_n clears the MBIST register: start %0d done 0x%05h fail 0x%05h", start_held, done, failed));
+
+    // No stale events after the aborted run, and a start refused while the function runs
+    load_case("workload");
+    port_word = stim_lines[0];
+    apply_config();
+    score_reset(SCORE_PREFIX);
+    replay_done = 1'b0;
+    refusal_done = 1'b0;
+    fork refused_start_check(); join_none
+    replay(stim_lines.size(), 24);
+    wait (refusal_done);
+    $display("case %s after BIST: %0d events judged", case_name, events_judged);
+    if (events_judged == 0) fail("events flow after an aborted BIST run");
+
+    // A held start does not run once idle, a new rising start does
+    apb_write(ADDR_CTRL, 32'd1);
+    wait_status(BIT_IDLE_READY, BIT_IDLE_READY, 200, "IDLE_READY once idle and drained");
+    #20000.0;
+    mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+    apb_read(ADDR_STATUS, status);
+    if (done != 18'd0 || (status & BIT_BIST_ACTIVE) != 0) fail("refused start needs a new rising start");
+    apb_write(ADDR_STATUS, BIT_BIST_REFUSED);
+    apb_check(ADDR_STATUS, 32'd0, BIT_BIST_REFUSED, "BIST_REFUSED cleared by writing 1");
+    mbist_scan(1'b0, ALL_SRAMS, start_held, done, failed);
+    #3000.0;
+    bist_run(ALL_SRAMS, "BIST after a refused start");
+  endtask
+
+  // TEST: REGISTERS
+  bit spin_on = 1'b0;
+  int spin_step = 1;
+
+  // Spindle count moves every 256 cycles
+  task automatic spin_driver();
+    forever begin
+      repeat (256) @(posedge clk);
+      #1;
+      if (spin_on) port_word[55:40] = port_word[55:40] + 16'(spin_step);
+    end
+  endtask
+
+  task automatic check_rw(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] reset_value,
+                          input string name);
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5C3_5A3C, 32'h5A3C_A5C3};
+    foreach (patterns[i]) begin
+      apb_write(addr, patterns[i]);
+      apb_check(addr, patterns[i] & mask, 32'hFFFF_FFFF, {name, " reads back"});
+    end
+    apb_write(addr, reset_value);
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] step;
+    logic [31:0] cycles_first;
+    logic [31:0] cycles_second;
+    logic [3:0][31:0] bin_counts;
+    longint first_start;
+    longint first_end;
+    longint second_start;
+    longint second_end;
+    int coef_count;
+    int zones [8] = '{0, 1, 2, 77, 127, 128, 254, 255};
+    bit start_held;
+    logic [17:0] done;
+    logic [17:0] failed;
+    logic [3:0] captured_ir;
+    extend_deadline(3.0e6);
+    load_meta("workload");
+    if (meta_taps < 6 || meta_taps > 12) stop($sformatf("workload meta.txt gives taps from 6 to 12, got %0d", meta_taps));
+    coef_count = (meta_taps + 1) / 2;
+    fork spin_driver(); join_none
+
+    // Reset values
+    repeat (64) @(posedge clk);
+    apb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID reset value");
+    apb_check(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL reset value");
+    apb_check(ADDR_STATUS, BIT_IDLE_READY, 32'hFFFF_FFFF, "STATUS reset value, idle-ready");
+    apb_check(ADDR_SPIN_SCALE, 32'h100, 32'hFFFF_FFFF, "SPIN_SCALE reset value");
+    apb_check(ADDR_PITCH, 32'h1000, 32'hFFFF_FFFF, "PITCH reset value");
+    apb_check(ADDR_ZONE_SHIFT, 32'h0, 32'hFFFF_FFFF, "ZONE_SHIFT reset value");
+    apb_check(ADDR_TRACK, 32'h0, 32'hFFFF_FFFF, "TRACK reset value");
+    apb_check(ADDR_EVT_DROPS, 32'h0, 32'hFFFF_FFFF, "EVT_DROPS reset value");
+    for (int c = 0; c < 4; c++) apb_check(ADDR_GAIN0 + 12'(4 * c), 32'h100, 32'hFFFF_FFFF, "GAIN reset value");
+    apb_check(ADDR_SNAPSHOT, 32'h0, 32'hFFFF_FFFF, "SNAPSHOT reads as 0");
+    for (int i = 0; i < 5; i++) apb_check(ADDR_SNAP_CYCLES + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, "SNAP reset value");
+    apb_check(ADDR_STEP, 32'h0, 32'hFFFF_FFFF, "STEP reset value");
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < coef_count; k++)
+        apb_check(ADDR_COEF + 12'(32 * c + 4 * k), 32'h0, 32'hFFFF_FFFF, "COEF reset value");
+    apb_check(ADDR_ID | 12'h3, ID_VALUE, 32'hFFFF_FFFF, "paddr[1:0] ignored");
+
+    // RW registers
+    check_rw(ADDR_CTRL, 32'h1, 32'h1, "CTRL");
+    check_rw(ADDR_SPIN_SCALE, 32'hFF_FFFF, 32'h100, "SPIN_SCALE");
+    check_rw(ADDR_PITCH, 32'hFF_FFFF, 32'h1000, "PITCH");
+    check_rw(ADDR_ZONE_SHIFT, 32'hF, 32'h0, "ZONE_SHIFT");
+    for (int c = 0; c < 4; c++) check_rw(ADDR_GAIN0 + 12'(4 * c), 32'hFFFF, 32'h100, "GAIN");
+
+    // RO registers and the write-only SNAPSHOT
+    apb_write(ADDR_ID, 32'h0);
+    apb_write(ADDR_TRACK, 32'hFFFF_FFFF);
+    apb_write(ADDR_STEP, 32'hFFFF_FFFF);
+    for (int i = 0; i < 5; i++) apb_write(ADDR_SNAP_CYCLES + 12'(4 * i), 32'hFFFF_FFFF);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID ignores writes");
+    apb_check(ADDR_TRACK, 32'h0, 32'hFFFF_FFFF, "TRACK ignores writes");
+    apb_check(ADDR_STEP, 32'h0, 32'hFFFF_FFFF, "STEP ignores writes");
+    for (int i = 0; i < 5; i++) apb_check(ADDR_SNAP_CYCLES + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, "SNAP ignores writes");
+    apb_check(ADDR_STATUS, BIT_IDLE_READY, 32'hFFFF_FFFF, "STATUS RO bits ignore writes");
+    apb_write(ADDR_EVT_DROPS, 32'hFFFF_FFFF);
+    apb_check(ADDR_EVT_DROPS, 32'h0, 32'hFFFF_FFFF, "EVT_DROPS write clears");
+
+    // COEF of all four collectors, indices from ceil(TAPS/2) not decoded
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < coef_count; k++)
+        apb_write(ADDR_COEF + 12'(32 * c + 4 * k), {16'hDEAD, 4'(c), 4'(k), 8'(129 + 17 * k + 5 * c)});
+    for (int c = 0; c < 4; c++)
+      for (int k = coef_count; k < 8; k++) begin
+        apb_check_unmapped(ADDR_COEF + 12'(32 * c + 4 * k), 1'b1);
+        apb_check_unmapped(ADDR_COEF + 12'(32 * c + 4 * k), 1'b0);
+      end
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < coef_count; k++)
+        apb_check(ADDR_COEF + 12'(32 * c + 4 * k), {16'h0, 4'(c), 4'(k), 8'(129 + 17 * k + 5 * c)},
+                  32'hFFFF_FFFF, "COEF reads back");
+
+    // ZONE words
+    foreach (zones[i]) apb_write(ADDR_ZONE + 12'(4 * zones[i]), {8'(zones[i]), 8'h5A ^ 8'(i), 16'(16'hC3A5 + 257 * i)});
+    foreach (zones[i])
+      apb_check(ADDR_ZONE + 12'(4 * zones[i]), {8'(zones[i]), 8'h5A ^ 8'(i), 16'(16'hC3A5 + 257 * i)},
+                32'hFFFF_FFFF, "ZONE reads back");
+
+    // Unmapped addresses
+    apb_check_unmapped(12'h04C, 1'b0);
+    apb_check_unmapped(12'h0FC, 1'b0);
+    apb_check_unmapped(12'h180, 1'b0);
+    apb_check_unmapped(12'h7FC, 1'b0);
+    apb_check_unmapped(12'hFFC, 1'b0);
+    apb_check_unmapped(12'h424, 1'b1);
+    apb_check_unmapped(12'hC04, 1'b1);
+    apb_check_unmapped(12'h1A0, 1'b1);
+    apb_check_unmapped(12'hC00, 1'b1);
+    apb_check_unmapped(12'h04C, 1'b1);
+    apb_check(ADDR_GAIN0 + 12'h4, 32'h100, 32'hFFFF_FFFF, "GAIN1 untouched by unmapped writes");
+    apb_check(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL untouched by unmapped writes");
+    apb_check(ADDR_COEF + 12'h20, {16'h0, 4'd1, 4'd0, 8'(129 + 5)}, 32'hFFFF_FFFF, "COEF untouched by unmapped writes");
+    apb_check(ADDR_ZONE, {8'd0, 8'h5A, 16'hC3A5}, 32'hFFFF_FFFF, "ZONE 0 untouched by unmapped writes");
+
+    // Sample misses of collectors 0 and 2 at half a bin per cycle
+    apb_write(ADDR_SPIN_SCALE, 32'h2_0000);
+    port_word[127:64] = {16'd900, 16'd700, 16'd500, 16'd300};
+    port_word[63:60] = 4'b1010;
+    apb_write(ADDR_CTRL, 32'd0);
+    spin_on = 1'b1;
+    spin_step = 4;
+    repeat (256 * 20) @(posedge clk);
+    apb_read(ADDR_STEP, step);
+    if (step < 32'd2000 || step > 32'd2100) fail($sformatf("STEP near 2048 at half a bin per cycle, got %0d", step));
+    apb_check(ADDR_STATUS, 32'h14, MASK_SMP_MISS | BIT_OVERSPEED | BIT_LOST_TRACK | BIT_ALIGN_ERR | BIT_IDLE_READY,
+              "SMP_MISS of the collectors without samples");
+    port_word[63:60] = 4'b1111;
+    repeat (32) @(posedge clk);
+    apb_write(ADDR_STATUS, 32'h0);
+    apb_check(ADDR_STATUS, 32'h14, MASK_SMP_MISS, "W1C bits kept when writing 0");
+    apb_write(ADDR_STATUS, 32'h04);
+    apb_check(ADDR_STATUS, 32'h10, MASK_SMP_MISS, "W1C clears only the bit written 1");
+    apb_write(ADDR_STATUS, 32'h10);
+    apb_check(ADDR_STATUS, 32'h00, MASK_SMP_MISS, "W1C clears SMP_MISS");
+
+    // Snapshot against the bench's own cycle count
+    take_snapshot(cycles_first, bin_counts, first_start, first_end);
+    repeat (500) @(posedge clk);
+    take_snapshot(cycles_second, bin_counts, second_start, second_end);
+    if (cycles_second - cycles_first < 32'(second_start - first_end) ||
+        cycles_second - cycles_first > 32'(second_end - first_start))
+      fail($sformatf("SNAP_CYCLES advance with the clock: %0d cycles, bench saw %0d to %0d",
+                     cycles_second - cycles_first, second_start - first_end, second_end - first_start));
+
+    // Overspeed, LOST_TRACK held while it lasts
+    spin_step = 12;
+    repeat (256 * 4) @(posedge clk);
+    apb_check(ADDR_STATUS, BIT_OVERSPEED | BIT_LOST_TRACK, BIT_OVERSPEED | BIT_LOST_TRACK, "OVERSPEED and LOST_TRACK");
+    apb_read(ADDR_STEP, step);
+    if (step <= 32'd4096) fail($sformatf("STEP above 4096 in overspeed, got %0d", step));
+    apb_write(ADDR_STATUS, BIT_LOST_TRACK);
+    apb_check(ADDR_STATUS, BIT_LOST_TRACK, BIT_LOST_TRACK, "W1C bit set again in the clearing cycle stays set");
+    spin_step = 4;
+    repeat (256 * 4) @(posedge clk);
+    apb_check(ADDR_STATUS, BIT_LOST_TRACK, BIT_OVERSPEED | BIT_LOST_TRACK, "LOST_TRACK held after overspeed");
+    apb_write(ADDR_STATUS, BIT_LOST_TRACK | BIT_OVERSPEED);
+    apb_check(ADDR_STATUS, 32'h0, BIT_OVERSPEED | BIT_LOST_TRACK, "W1C clears LOST_TRACK");
+
+    // BIST start refused while the function runs
+    tap_reset();
+    tap_ir_scan(IR_MBIST, captured_ir);
+    mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+    #3000.0;
+    apb_check(ADDR_STATUS, BIT_BIST_REFUSED, BIT_BIST_REFUSED | BIT_BIST_ACTIVE, "BIST_REFUSED set");
+    apb_write(ADDR_STATUS, BIT_BIST_REFUSED);
+    apb_check(ADDR_STATUS, 32'h0, BIT_BIST_REFUSED, "W1C clears BIST_REFUSED");
+    mbist_scan(1'b0, ALL_SRAMS, start_held, done, failed);
+
+    // Back to idle
+    spin_on = 1'b0;
+    apb_write(ADDR_CTRL, 32'd1);
+    wait_status(BIT_IDLE_READY, BIT_IDLE_READY, 100, "IDLE_READY once idle");
+    apb_check(ADDR_STATUS, BIT_IDLE_READY, 32'hFFFF_FFFF, "STATUS at the end");
+    apb_check(ADDR_TRACK, 32'h0, 32'hFFFF_FFFF, "TRACK without radial travel");
+    apb_check(ADDR_EVT_DROPS, 32'h0, 32'hFFFF_FFFF, "EVT_DROPS at the end");
+  endtask
+
+  // MAIN
+  initial begin
+    string test_name;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
+    power_on_reset();
+    tap_reset();
+    case (test_name)
+      "workload": test_replay("workload", 1'b1);
+      "rate2": test_replay("rate2", 1'b1);
+      "rate3": test_replay("rate3", 1'b1);
+      "rate4": test_replay("rate4", 1'b1);
+      "flush": test_replay("flush", 1'b0);
+      "overspeed": test_replay("overspeed", 1'b0);
+      "stalls": test_stalls();
+      "resets": test_resets("workload");
+      "bist": test_bist();
+      "regs": test_regs();
+      default: stop($sformatf("test %s exists", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
