@@ -450,8 +450,10 @@ Test controls follow "Round 13 — Combined answers":
   enable driven by ``scan_en`` (A4).
 * In ``test_mode`` each reset synchronizer is bypassed by the raw reset port
   (A3).
-* In ``test_mode`` SRAM read data is replaced by the value of a scan flop in
-  the SRAM wrapper, so no unknown from the macro enters the chains (A11).
+* In ``test_mode`` every bit of an SRAM's read data is replaced by the value
+  of one scan flop in the SRAM wrapper, so no unknown from the macro enters
+  the chains (A11). Outside shift that flop takes the SRAM's ``A_MEN`` at
+  every edge, so a read in capture returns all ones.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -1,0 +1,164 @@
+# COLLECTOR PARTITION
+COLLECTOR_DIR = build/tae_collector
+COLLECTOR_CONFIG = flow/collector/config.mk
+COLLECTOR_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tae_collector.json'))['files']))")
+COLLECTOR_SDC = flow/sdc/tae_collector.sdc
+COLLECTOR_SCRIPTS = flow/scripts
+COLLECTOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(COLLECTOR_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(COLLECTOR_DIR)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS)
+COLLECTOR_ORFS_RESULTS = $(COLLECTOR_DIR)/orfs/results/ihp-sg13g2/tae_collector/base
+COLLECTOR_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+COLLECTOR_COMMON = $(COLLECTOR_SCRIPTS)/load.tcl $(COLLECTOR_SDC)
+
+# PLATFORM
+COLLECTOR_ENV = FLOW_PLATFORM=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	FLOW_SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram FLOW_SRAMS=RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# FLOORPLAN
+# Utilization is cell area over the core less the SRAM outlines. Lengths are in
+# um: the halo at the sides of each SRAM and the wider one along its pin edge,
+# the gap between the two SRAMs of a row, the east channel that takes the nets
+# from the signal pins down to the logic band, the margin from the SRAMs to the
+# core edge, and the space from core to die.
+COLLECTOR_FLOORPLAN = UTILIZATION=53 HALO=4.0 PIN_HALO=2.0 SRAM_GAP=6.0 EAST_CHANNEL=50.0 MARGIN=0.0 \
+	CORE_SPACE=3.78
+
+# PINS
+COLLECTOR_PINS = PIN_SPAN=50.0 PIN_LAYERS="Metal3 Metal5"
+
+# POWER GRID
+# Metal5 straps run over the SRAMs, where they cross the macro supply pins, and
+# the TopMetal1 straps are the supply pins of the partition.
+COLLECTOR_PDN = M5_WIDTH=2.0 M5_PITCH=24.0 TM1_WIDTH=2.2 TM1_PITCH=50.4
+
+# PLACEMENT
+COLLECTOR_PLACE = PLACE_DENSITY=0.72
+
+# SCAN
+# Chains sweep strips of this height (um). The first stage of the reset
+# synchronizer never ends a chain.
+COLLECTOR_SCAN = CHAINS=2 SCAN_STRIP=20 SYNC_FIRST_STAGE="*u_reset_sync.stage1*"
+
+# REPAIR
+COLLECTOR_REPAIR = SETUP_MARGIN=0.05 SLEW_MARGIN=20 CAP_MARGIN=20
+
+.PHONY: collector-synth collector-floorplan collector-place collector-abstract collector-ci collector-ci-faults
+
+# SYNTHESIS
+# TAPS is the RTL default of tae_collector and is never overridden here.
+$(COLLECTOR_DIR)/synth.sum: FORCE
+	$(call hash_inputs,$(COLLECTOR_RTL) $(COLLECTOR_CONFIG),$(COLLECTOR_RTL))
+
+$(COLLECTOR_DIR)/1_synth.odb: $(COLLECTOR_DIR)/synth.sum
+	@mkdir -p $(COLLECTOR_DIR)/logs $(COLLECTOR_DIR)/reports
+	@start=$$(date +%s); \
+	$(COLLECTOR_ORFS) synth > $(COLLECTOR_DIR)/logs/1_synth.log 2>&1 \
+	|| { tail -20 $(COLLECTOR_DIR)/logs/1_synth.log; exit 1; }; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" | tee -a $(COLLECTOR_DIR)/logs/times.txt
+	cp $(COLLECTOR_ORFS_RESULTS)/1_synth.odb $@
+	cp $(COLLECTOR_ORFS_RESULTS)/1_2_yosys.v $(COLLECTOR_DIR)/1_synth.v
+	cp $(COLLECTOR_DIR)/orfs/reports/ihp-sg13g2/tae_collector/base/synth_stat.txt $(COLLECTOR_DIR)/reports/synth_stat.txt
+	@sed -n 's/.*parameter *TAPS *= *\([0-9]*\).*/TAPS \1/p' rtl/tae_collector.v | tee $(COLLECTOR_DIR)/reports/synth.rpt
+	@awk '/ cells$$/ {cells = $$1} /sg13g2_buf_/ {buffers += $$1} /RM_IHPSG13/ {srams += $$1} \
+	END {print "cells", cells, "of them", buffers, "buffers and", srams, "SRAMs"}' $(COLLECTOR_DIR)/reports/synth_stat.txt \
+	| tee -a $(COLLECTOR_DIR)/reports/synth.rpt
+
+collector-synth: $(COLLECTOR_DIR)/1_synth.odb
+
+# STAGES
+# Each stage reads the database before it and writes its own, and reruns only
+# when its script, its settings or that database change content.
+COLLECTOR_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_scan_stitch 3_3_repair
+collector_2_1_floorplan = floorplan 1_synth $(COLLECTOR_FLOORPLAN)
+collector_2_2_macros = macros 2_1_floorplan $(COLLECTOR_FLOORPLAN)
+collector_2_3_pins = pins 2_2_macros $(COLLECTOR_PINS)
+collector_2_4_scan = scan_replace 2_3_pins
+collector_2_5_pdn = pdn 2_4_scan $(COLLECTOR_PDN)
+collector_3_1_global_place = global_place 2_5_pdn $(COLLECTOR_PLACE)
+collector_3_2_scan_stitch = scan_stitch 3_1_global_place $(COLLECTOR_SCAN)
+collector_3_3_repair = repair 3_2_scan_stitch $(COLLECTOR_REPAIR)
+
+define collector_stage
+$(COLLECTOR_DIR)/$(1).sum: FORCE $(COLLECTOR_DIR)/$(word 2,$(collector_$(1))).odb
+	$$(call hash_inputs,$(COLLECTOR_SCRIPTS)/$(word 1,$(collector_$(1))).tcl $(COLLECTOR_COMMON) \
+	$(COLLECTOR_DIR)/$(word 2,$(collector_$(1))).odb,$(wordlist 3,99,$(collector_$(1))))
+
+$(COLLECTOR_DIR)/$(1).odb: $(COLLECTOR_DIR)/$(1).sum
+	@mkdir -p $(COLLECTOR_DIR)/logs $(COLLECTOR_DIR)/reports
+	@start=$$$$(date +%s); \
+	$(COLLECTOR_ENV) $(wordlist 3,99,$(collector_$(1))) FLOW_SDC=$(COLLECTOR_SDC) \
+	FLOW_IN=$(COLLECTOR_DIR)/$(word 2,$(collector_$(1))).odb FLOW_OUT=$$@ FLOW_REPORT=$(COLLECTOR_DIR)/reports/$(1).rpt \
+	$(COLLECTOR_OPENROAD) $(COLLECTOR_SCRIPTS)/$(word 1,$(collector_$(1))).tcl > $(COLLECTOR_DIR)/logs/$(1).log 2>&1 \
+	|| { tail -20 $(COLLECTOR_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(COLLECTOR_DIR)/logs/times.txt
+endef
+$(foreach stage,$(COLLECTOR_STAGES),$(eval $(call collector_stage,$(stage))))
+
+collector-floorplan: $(COLLECTOR_DIR)/2_5_pdn.odb
+
+# PLACED PARTITION
+$(COLLECTOR_DIR)/3_place.odb: $(COLLECTOR_DIR)/3_3_repair.odb
+	cp $< $@
+
+$(COLLECTOR_DIR)/reports/place.rpt: $(COLLECTOR_DIR)/3_place.odb $(COLLECTOR_SCRIPTS)/report.tcl $(COLLECTOR_COMMON)
+	$(COLLECTOR_ENV) FLOW_SDC=$(COLLECTOR_SDC) FLOW_IN=$< FLOW_REPORT=$@ FLOW_IMAGE=$(COLLECTOR_DIR)/reports/place.png \
+	QT_QPA_PLATFORM=offscreen $(COLLECTOR_OPENROAD) $(COLLECTOR_SCRIPTS)/report.tcl > $(COLLECTOR_DIR)/logs/report.log 2>&1 \
+	|| { tail -20 $(COLLECTOR_DIR)/logs/report.log; exit 1; }
+	@head -14 $@
+
+collector-place: $(COLLECTOR_DIR)/reports/place.rpt
+
+# ABSTRACT
+# Each corner's timing view is written in a session of its own, and the slow
+# session also writes the LEF.
+COLLECTOR_ABSTRACT = $(COLLECTOR_DIR)/abstract
+COLLECTOR_VIEW_SOURCES = $(COLLECTOR_DIR)/3_place.odb $(COLLECTOR_SCRIPTS)/abstract.tcl $(COLLECTOR_COMMON)
+
+$(COLLECTOR_ABSTRACT)/tae_collector_%.lib: $(COLLECTOR_VIEW_SOURCES)
+	@mkdir -p $(COLLECTOR_ABSTRACT) $(COLLECTOR_DIR)/logs
+	$(COLLECTOR_ENV) FLOW_SDC=$(COLLECTOR_SDC) FLOW_IN=$< FLOW_CORNERS=$* FLOW_ABSTRACT=$(COLLECTOR_ABSTRACT) \
+	$(if $(filter slow,$*),FLOW_LEF=$(COLLECTOR_ABSTRACT)/tae_collector.lef) \
+	$(COLLECTOR_OPENROAD) $(COLLECTOR_SCRIPTS)/abstract.tcl > $(COLLECTOR_DIR)/logs/abstract_$*.log 2>&1 \
+	|| { tail -20 $(COLLECTOR_DIR)/logs/abstract_$*.log; exit 1; }
+
+$(COLLECTOR_ABSTRACT)/tae_collector.lef: $(COLLECTOR_ABSTRACT)/tae_collector_slow.lib
+
+collector-abstract: $(foreach corner,slow fast typ,$(COLLECTOR_ABSTRACT)/tae_collector_$(corner).lib) \
+	$(COLLECTOR_ABSTRACT)/tae_collector.lef
+
+# CI
+# The flow through scan stitching, then the checks: every endpoint constrained,
+# the SRAMs legal and every supply pin on its net. A constraint that names
+# nothing already stops the first stage that reads the SDC.
+COLLECTOR_CHECK = $(COLLECTOR_ENV) $(COLLECTOR_OPENROAD) $(COLLECTOR_SCRIPTS)/check.tcl
+
+collector-ci: $(COLLECTOR_DIR)/3_2_scan_stitch.odb
+	FLOW_SDC=$(COLLECTOR_SDC) FLOW_IN=$< FLOW_REPORT=$(COLLECTOR_DIR)/reports/check.rpt \
+	$(COLLECTOR_CHECK) > $(COLLECTOR_DIR)/logs/check.log 2>&1 || { cat $(COLLECTOR_DIR)/reports/check.rpt; exit 1; }
+	@tail -1 $(COLLECTOR_DIR)/reports/check.rpt
+
+# A scratch copy of each input with one planted fault must fail the checks and
+# name the fault: a port name that matches nothing, outputs without a budget,
+# an SRAM off the grid and on its neighbour, and a cell off its supply.
+COLLECTOR_FAULTS = $(COLLECTOR_DIR)/faults
+
+collector-ci-faults: $(COLLECTOR_DIR)/3_2_scan_stitch.odb
+	@mkdir -p $(COLLECTOR_FAULTS)
+	sed 's/smp_valid/smp_vld/' $(COLLECTOR_SDC) > $(COLLECTOR_FAULTS)/nomatch.sdc
+	! FLOW_SDC=$(COLLECTOR_FAULTS)/nomatch.sdc FLOW_IN=$< FLOW_REPORT=$(COLLECTOR_FAULTS)/nomatch.rpt \
+	$(COLLECTOR_CHECK) > $(COLLECTOR_FAULTS)/nomatch.log 2>&1
+	grep "port 'smp_vld' not found" $(COLLECTOR_FAULTS)/nomatch.log
+	grep -v 'bin_valid bin_index' $(COLLECTOR_SDC) > $(COLLECTOR_FAULTS)/unconstrained.sdc
+	! FLOW_SDC=$(COLLECTOR_FAULTS)/unconstrained.sdc FLOW_IN=$< FLOW_REPORT=$(COLLECTOR_FAULTS)/unconstrained.rpt \
+	$(COLLECTOR_CHECK) > $(COLLECTOR_FAULTS)/unconstrained.log 2>&1
+	grep "unconstrained endpoints" $(COLLECTOR_FAULTS)/unconstrained.rpt
+	for fault in macro supply; do \
+	FAULT=$$fault FLOW_IN=$< FLOW_OUT=$(COLLECTOR_FAULTS)/$$fault.odb \
+	$(COLLECTOR_OPENROAD) $(COLLECTOR_SCRIPTS)/check_faults.tcl > $(COLLECTOR_FAULTS)/$$fault.log 2>&1 || exit 1; \
+	! FLOW_SDC=$(COLLECTOR_SDC) FLOW_IN=$(COLLECTOR_FAULTS)/$$fault.odb FLOW_REPORT=$(COLLECTOR_FAULTS)/$$fault.rpt \
+	$(COLLECTOR_CHECK) >> $(COLLECTOR_FAULTS)/$$fault.log 2>&1 || exit 1; \
+	done
+	grep "off the manufacturing grid" $(COLLECTOR_FAULTS)/macro.rpt
+	grep "overlaps" $(COLLECTOR_FAULTS)/macro.rpt
+	grep "on no supply net" $(COLLECTOR_FAULTS)/supply.rpt
+	@echo "collector-ci fails on every planted fault"
