@@ -252,15 +252,26 @@ module tae_combiner (
     reg  [15:0] scaled_track;
     reg  [31:0] scaled_zone;
 
+    reg  [63:0] gain_local;            // copy beside the multipliers
     // verilator lint_off UNUSEDSIGNAL
     wire [95:0] low_product;
     // verilator lint_on UNUSEDSIGNAL
     wire [95:0] high_product;
 
+    // The register block sits far from the multipliers, so each gain is
+    // copied into a register here and used one cycle after it is written.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_local <= {4{16'h0100}};
+        end else begin
+            gain_local <= gain;
+        end
+    end
+
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_gain
-            assign low_product[24*lane +: 24]  = {8'd0, aligned_value[16*lane +: 16]} * {16'd0, gain[16*lane +: 8]};
-            assign high_product[24*lane +: 24] = {8'd0, aligned_value[16*lane +: 16]} * {16'd0, gain[16*lane+8 +: 8]};
+            assign low_product[24*lane +: 24]  = {8'd0, aligned_value[16*lane +: 16]} * {16'd0, gain_local[16*lane +: 8]};
+            assign high_product[24*lane +: 24] = {8'd0, aligned_value[16*lane +: 16]} * {16'd0, gain_local[16*lane+8 +: 8]};
         end
     endgenerate
 
