@@ -1,0 +1,77 @@
+read_db $::env(TOP_IN)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set half_width [expr {[ord::dbu_to_microns [$die xMax]] / 2.0}]
+set half_height [expr {[ord::dbu_to_microns [$die yMax]] / 2.0}]
+set margin [[odb::dbDoubleProperty_find $block margin] getValue]
+set channel $::env(TOP_CHANNEL)
+set rise [[odb::dbDoubleProperty_find $block column_rise] getValue]
+
+# PARTITIONS
+# u_col1 at the southwest corner with u_col2 and u_col3 above it, u_col0 east of
+# u_col1. The mirrored copies bring their pin groups down to the strip. Each
+# copy is snapped so that its pins meet the tracks. A snap that would widen a
+# channel past TOP_CHANNEL moves the copy back by one track instead, and one
+# that would leave the die moves it in by one track.
+set placed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tae_collector"} {
+        dict set placed [$inst getName] $inst
+    }
+}
+if {[lsort [dict keys $placed]] ne {u_col0 u_col1 u_col2 u_col3}} {
+    error "tae_collector instances are [dict keys $placed], expected u_col0 to u_col3"
+}
+proc place_partition {inst x y orient bound} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    lassign [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] snapped_x snapped_y
+    set moved_x [expr {$bound eq "x" && $snapped_x > $x + 0.001 ? $snapped_x - 0.48 : $snapped_x}]
+    set moved_y [expr {$bound eq "y" && $snapped_y > $y + 0.001 ? $snapped_y - 0.42 : $snapped_y}]
+    set moved_y [expr {$moved_y < 0 ? $moved_y + 0.42 : $moved_y}]
+    if {$moved_x != $snapped_x || $moved_y != $snapped_y} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [ord::microns_to_dbu $moved_x] [ord::microns_to_dbu $moved_y]
+    }
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+dict set edges u_col1 [place_partition [dict get $placed u_col1] $margin $margin R0 none]
+dict set edges u_col2 [place_partition [dict get $placed u_col2] $margin [expr {[lindex [dict get $edges u_col1] 3] + $channel}] MX y]
+dict set edges u_col3 [place_partition [dict get $placed u_col3] $margin [expr {[lindex [dict get $edges u_col2] 3] + $channel}] MX y]
+dict set edges u_col0 [place_partition [dict get $placed u_col0] [expr {[lindex [dict get $edges u_col1] 2] + $channel}] [expr {$margin - $rise}] R0 x]
+
+# SRAMS
+# Both stand under the notch's south-facing edge with their pins facing down into
+# the strip, clear of the sample pins at either end of that edge.
+set sram_x [expr {$half_width + 150.0}]
+foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set sram_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+        set sram_y [expr {floor(($half_height - 7.56 - $sram_height) / 3.78) * 3.78}]
+        place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
+        $inst setPlacementStatus FIRM
+        set sram_x [expr {$sram_x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + 60.0}]
+    }
+}
+
+# KEEP-OUTS
+# The channels between partitions carry their interfaces and the west-edge
+# nets. Soft blockages keep the placer's logic out of them. Repair may still
+# buffer there. The margins stay open: with the partitions' real size the strip
+# and the gaps alone cannot hold the top's logic.
+lassign [dict get $edges u_col0] south_left - - south_top
+lassign [dict get $edges u_col1] - - column_right first_top
+lassign [dict get $edges u_col2] - second_bottom - second_top
+lassign [dict get $edges u_col3] - third_bottom - -
+set keepouts [list \
+    [list $column_right 0 $south_left $south_top] \
+    [list 0 $first_top $column_right $second_bottom] \
+    [list 0 $second_top $column_right $third_bottom]]
+foreach region $keepouts {
+    create_blockage -region $region -soft
+}
+
+cut_rows -halo_width_x 2 -halo_width_y 2
+write_db $::env(TOP_OUT)

@@ -1,0 +1,29 @@
+# PORT GROUPS
+# Edge and name patterns of each interface.
+set port_groups {
+    control   {west        {clk rst_n enc_* tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}}
+    apb       {west        {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr}}
+    samples01 {notch_south {smp0_* smp1_*}}
+    samples23 {notch_west  {smp2_* smp3_*}}
+    events    {south       {evt_*}}
+}
+
+# The lower channel of the west column opens straight into the strip and takes
+# the encoders' 3.8 ns budget and the clock. The upper one joins the gap along
+# the column, which suits APB's 8 ns of a 20 ns period.
+set lower_channel control
+set upper_channel apb
+
+proc group_ports {block patterns} {
+    set names {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}

@@ -1,0 +1,70 @@
+source flow/scripts/top_load.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5
+
+# TIE CELLS
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every switching port gets its own buffer at the pin, which also splits the
+# long channel wires from the logic in the strip.
+buffer_ports -inputs -outputs
+
+# ELECTRICAL
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+
+# LEGALIZATION
+# Repair buffers land on the straight line of their net, across the partitions
+# and the notch too, hundreds of rows from the nearest free site. Legalizing
+# before timing repair lets that repair see where they really stand.
+detailed_placement -max_displacement {1000 1000}
+estimate_parasitics -placement
+
+# SETUP
+# Clocks are still ideal here, so hold waits for the tree.
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+
+# REBUFFER CHAINS
+# repair_timing can string dozens of single buffers on a side path and then
+# fail on it (forty sg13g2_buf_1 on one tracker path here, 4 ns lost). Runs of
+# three or more of the smallest buffer go. Wires that they left too long get
+# repeaters again from repair_design, and a second pass repairs timing without
+# buffering. Runs of larger buffers are repeaters on long wires and stay.
+proc small_rebuffer {inst} {
+    return [expr {[string match rebuffer* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_1"}]
+}
+
+proc only_sink {iterm} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    set sinks [lsearch -all -inline -not [[$iterm getNet] getITerms] $iterm]
+    return [expr {[llength $sinks] == 1 ? [[lindex $sinks 0] getInst] : ""}]
+}
+
+set block [ord::get_db_block]
+set chained {}
+foreach inst [$block getInsts] {
+    if {![small_rebuffer $inst]} continue
+    set next [only_sink [$inst findITerm X]]
+    if {$next eq "" || ![small_rebuffer $next]} continue
+    set further [only_sink [$next findITerm X]]
+    if {$further ne "" && [small_rebuffer $further]} {
+        lappend chained [$inst getName] [$next getName]
+    }
+}
+set chained [lsort -unique $chained]
+puts "rebuffer chain cells [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+    detailed_placement -max_displacement {1000 1000}
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+}
+
+global_connect
+write_db $::env(TOP_OUT)

@@ -1,0 +1,145 @@
+# TOP LEVEL
+TOP_DIR = build/mocoa_tae
+TOP_CONFIG = flow/top/config.mk
+TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/mocoa_tae.json'))['files']))")
+TOP_SDC = flow/sdc/mocoa_tae.sdc
+TOP_SCRIPTS = flow/scripts
+TOP_COMMON_SCRIPTS = $(TOP_SCRIPTS)/top_load.tcl $(TOP_SCRIPTS)/top_ports.tcl
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(TOP_DIR)/orfs COLLECTOR_VIEWS=$(CURDIR)/$(COLLECTOR_VIEWS)
+TOP_ORFS_RESULTS = $(TOP_DIR)/orfs/results/ihp-sg13g2/mocoa_tae/base
+TOP_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+# PARTITION VIEWS
+COLLECTOR_VIEWS ?= build/tae_collector/abstract
+COLLECTOR_LEF = $(COLLECTOR_VIEWS)/tae_collector.lef
+COLLECTOR_LIBS = $(foreach c,slow fast typ,$(COLLECTOR_VIEWS)/tae_collector_$(c).lib)
+export COLLECTOR_VIEWS
+
+# PLATFORM
+export TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TOP_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# FLOORPLAN
+# Margin from the partitions to the die edge, channel between partitions (um),
+# planned share of channel tracks, and the top's utilization target (%).
+export TOP_MARGIN = 25.2
+export TOP_CHANNEL = 30.0
+export TOP_TRACK_USE = 0.70
+export TOP_UTILIZATION_TARGET = 52
+
+# POWER GRID
+# TopMetal2 supply pins per rail, and their keep-out from the notch (um).
+export TOP_SUPPLY_TAPS = 5
+export TOP_TAP_KEEPOUT = 200.0
+
+# PLACEMENT
+export TOP_PLACE_DENSITY = 0.70
+
+# REPAIR
+# Setup margin (ns), slew and capacitance margins (%).
+export TOP_SETUP_MARGIN = 0.05
+export TOP_SLEW_MARGIN = 20
+export TOP_CAP_MARGIN = 20
+
+# SCAN
+export TOP_CHAINS = 8
+export TOP_LOCKUP_CELL = sg13g2_dllrq_1
+
+.PHONY: top-synth top-floorplan top-place check-floorplan check-floorplan-fault
+
+# SYNTHESIS
+# The partition's views come from its own flow (make collector-abstract).
+$(TOP_DIR)/synth.sum: FORCE $(COLLECTOR_LEF) $(COLLECTOR_LIBS)
+	$(call hash_inputs,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(COLLECTOR_LEF) $(COLLECTOR_LIBS),$(COLLECTOR_VIEWS))
+
+$(TOP_DIR)/1_synth.odb: $(TOP_DIR)/synth.sum
+	$(TOP_ORFS) TOP_RTL="$(TOP_RTL)" synth
+	cp $(TOP_ORFS_RESULTS)/1_synth.odb $(TOP_DIR)/
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_DIR)/1_synth.v
+
+top-synth: $(TOP_DIR)/1_synth.odb
+
+# STAGES
+# Each stage reads the previous database and writes its own, and reruns only
+# when the content of its script, its settings, the views or the database
+# before it changes.
+TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_scan_stitch 3_3_repair 3_4_detail_place
+2_1_floorplan_script = top_floorplan
+2_2_macros_script = top_macros
+2_3_pins_script = top_pins
+2_4_scan_script = top_scan_replace
+2_5_pdn_script = top_pdn
+3_1_global_place_script = top_global_place
+3_2_scan_stitch_script = top_scan_stitch
+3_3_repair_script = top_repair
+3_4_detail_place_script = top_detail_place
+2_1_floorplan_before = 1_synth
+2_2_macros_before = 2_1_floorplan
+2_3_pins_before = 2_2_macros
+2_4_scan_before = 2_3_pins
+2_5_pdn_before = 2_4_scan
+3_1_global_place_before = 2_5_pdn
+3_2_scan_stitch_before = 3_1_global_place
+3_3_repair_before = 3_2_scan_stitch
+3_4_detail_place_before = 3_3_repair
+2_1_floorplan_settings = $(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_TRACK_USE) $(TOP_UTILIZATION_TARGET) $(TOP_SRAMS)
+2_2_macros_settings = $(TOP_CHANNEL)
+2_5_pdn_settings = $(TOP_SUPPLY_TAPS) $(TOP_TAP_KEEPOUT)
+3_1_global_place_settings = $(TOP_PLACE_DENSITY)
+3_2_scan_stitch_settings = $(TOP_CHAINS) $(TOP_LOCKUP_CELL)
+3_3_repair_settings = $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_CAP_MARGIN)
+
+define top_stage
+$(TOP_DIR)/$(1).sum: FORCE $(TOP_DIR)/$($(1)_before).odb
+	$$(call hash_inputs,$(TOP_SCRIPTS)/$($(1)_script).tcl $(TOP_COMMON_SCRIPTS) $(TOP_SDC) $(COLLECTOR_LIBS) $(TOP_DIR)/$($(1)_before).odb,$$($(1)_settings))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sum
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "stage $(1)"
+	@start=$$$$(date +%s); \
+	TOP_IN=$(TOP_DIR)/$($(1)_before).odb TOP_OUT=$$@ TOP_STAGE=$(1) TOP_DIR=$(TOP_DIR) \
+	$(TOP_OPENROAD) $(TOP_SCRIPTS)/$($(1)_script).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	|| { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/times.txt
+endef
+$(foreach s,$(TOP_STAGES),$(eval $(call top_stage,$(s))))
+
+top-floorplan: $(TOP_DIR)/2_5_pdn.odb
+
+# REPORTS
+$(TOP_DIR)/reports/place_timing.rpt: $(TOP_DIR)/3_4_detail_place.odb $(TOP_SCRIPTS)/top_report.tcl \
+	$(TOP_SCRIPTS)/top_image.tcl $(TOP_COMMON_SCRIPTS) $(TOP_SDC)
+	TOP_IN=$< TOP_DIR=$(TOP_DIR) $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_report.tcl > $(TOP_DIR)/logs/report.log 2>&1 \
+	|| { tail -20 $(TOP_DIR)/logs/report.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen TOP_IN=$< TOP_IMAGE=$(TOP_DIR)/reports/place.png \
+	$(TOP_OPENROAD) $(TOP_SCRIPTS)/top_image.tcl > $(TOP_DIR)/logs/image.log 2>&1 \
+	|| { tail -20 $(TOP_DIR)/logs/image.log; exit 1; }
+	@grep -E "^(wns|tns|hold)" $@
+
+top-place: $(TOP_DIR)/reports/place_timing.rpt
+
+# FLOORPLAN CHECK
+# Partition targets come from its flow, the rest from the settings above.
+COLLECTOR_PLACED ?= build/tae_collector/3_place.odb
+CHECK_ENV = CHECK_COLLECTOR_UTILIZATION=$(or $(COLLECTOR_UTILIZATION),53) CHECK_COLLECTOR_CHAINS=$(or $(COLLECTOR_CHAINS),2)
+
+check-floorplan: $(TOP_DIR)/3_4_detail_place.odb $(COLLECTOR_PLACED)
+	TOP_ODB=$< COLLECTOR_ODB=$(COLLECTOR_PLACED) $(CHECK_ENV) $(TOP_OPENROAD) scripts/check_floorplan.tcl
+
+# A copy of the placed top with u_col2 turned R0 and one event pin moved to the
+# west edge must fail the check, on those two items among the others that the
+# turned copy upsets.
+check-floorplan-fault: $(TOP_DIR)/3_4_detail_place.odb $(COLLECTOR_PLACED)
+	@mkdir -p $(TOP_DIR)/fault
+	@printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
+		'[$$block findInst u_col2] setPlacementStatus PLACED' '[$$block findInst u_col2] setOrient R0' \
+		'place_pin -pin_name {evt_data[0]} -layer Metal3 -location {0.5 100.0} -pin_size {1.0 0.2}' \
+		'write_db $(TOP_DIR)/fault/bad.odb' > $(TOP_DIR)/fault/plant.tcl
+	$(TOP_OPENROAD) $(TOP_DIR)/fault/plant.tcl > $(TOP_DIR)/fault/plant.log 2>&1
+	! TOP_ODB=$(TOP_DIR)/fault/bad.odb COLLECTOR_ODB=$(COLLECTOR_PLACED) $(CHECK_ENV) \
+		$(TOP_OPENROAD) scripts/check_floorplan.tcl > $(TOP_DIR)/fault/check.log 2>&1
+	grep "^FAIL u_col2 orientation" $(TOP_DIR)/fault/check.log
+	grep "^FAIL evt_data\[0\] side" $(TOP_DIR)/fault/check.log
+	@echo "check-floorplan fails on the planted faults"

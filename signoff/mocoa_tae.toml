@@ -1,0 +1,120 @@
+include = "signoff/mocoa_tae.limits.toml"
+design = "designs/mocoa_tae.json"
+patience = 4
+
+[vars]
+collector = "build/tae_collector"
+
+[files]
+synth = "build/mocoa_tae/1_synth.v"
+odb = "build/mocoa_tae/6_final.odb"
+gds = "build/mocoa_tae/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "tae_collector"
+lef = "$collector/abstract/tae_collector.lef"
+gds = "$collector/6_final.gds"
+lib = { slow = "$collector/abstract/tae_collector_slow.lib", typical = "$collector/abstract/tae_collector_typ.lib", fast = "$collector/abstract/tae_collector_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/mocoa_tae_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/mocoa_tae_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/mocoa_tae_bist.sdc"]
+
+# PORTS
+# Budgets of the ports that the locked limits leave open: JTAG, test, clocks
+# and resets in every mode, and the functional ports in shift, where the tester
+# keeps their functional budgets.
+[[timing.port]]
+name = ["clk", "pclk", "tck"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n", "presetn", "trst_n"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 2.0]
+load_ff = 20
+
+[[timing.port]]
+name = ["tms", "tdi"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["tdo"]
+output_ns = [0.0, 10.0]
+load_ff = 20
+
+[[timing.port]]
+name = ["smp*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["enc_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["evt_data*", "evt_valid"]
+modes = ["shift"]
+output_ns = [0.0, 4.25]
+load_ff = 40
+
+[[timing.port]]
+name = ["evt_ready"]
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["prdata*", "pready", "pslverr"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+load_ff = 20
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the RTL runs each scan_in through a partition chain straight to scan_out, and placement adds a segment of top registers at the end of each chain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain changes clock domain"
