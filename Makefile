@@ -5,5 +5,32 @@ SHELL := /bin/bash
 include flow/common.mk
 include $(filter-out flow/common.mk,$(sort $(wildcard flow/*.mk)))
 
-.PHONY: all
-all: signoff
+.PHONY: all ci ci-model ci-function ci-flow ci-early ci-floorplan
+all: top-place
+
+# CI
+# The function checks and the flow run side by side (make -j2 ci). The top is
+# placed only through scan stitching here, which is all that the early
+# sign-off run and the floorplan check read.
+CI_DIR = build/ci
+CI_JOBS ?= 8
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-model
+
+ci-model:
+	python3 model/gen_cases.py --check
+
+ci-function:
+	signoff run signoff/mocoa_tae.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function/mocoa_tae
+	signoff run signoff/tae_collector.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function/tae_collector
+
+ci-flow: collector-ci ci-early ci-floorplan
+
+ci-early: $(COLLECTOR_DIR)/3_2_scan_stitch.odb $(TOP_DIR)/3_2_scan_stitch.odb
+	signoff run signoff/tae_collector.toml --early $(COLLECTOR_DIR)/3_2_scan_stitch.odb --out $(CI_DIR)/early/tae_collector
+	signoff run signoff/mocoa_tae.toml --early $(TOP_DIR)/3_2_scan_stitch.odb --out $(CI_DIR)/early/mocoa_tae
+
+ci-floorplan: $(TOP_DIR)/3_2_scan_stitch.odb $(COLLECTOR_PLACED)
+	TOP_ODB=$< COLLECTOR_ODB=$(COLLECTOR_PLACED) $(CHECK_ENV) $(TOP_OPENROAD) scripts/check_floorplan.tcl
