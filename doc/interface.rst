@@ -222,7 +222,8 @@ runs                                    within 8 cycles of the write's
 APB write to ``GAIN`` while bins       Bins that reach the gain stage from
 flow                                    the second cycle after the write's
                                         execution use the new value. Earlier
-                                        bins use the old one.
+                                        bins, including those already in a
+                                        FIFO, use the old one.
 ``SNAPSHOT`` while counters count       All five counters are captured at the
                                         same edge. A bin counted at that edge
                                         is not in the snapshot.

@@ -57,7 +57,9 @@ Reset of one domain alone
 
 ``rst_n`` alone
    Every core register, the four partitions and both BIST controllers of the
-   core return to their reset state. Both track rows are marked empty and the
+   core return to their reset state. A partition leaves reset at the second
+   rising edge of ``clk`` after ``rst_n`` rises, and a sample presented before
+   that edge is not taken. Both track rows are marked empty and the
    merge waits for the next bin 0 (see Resynchronization). The event queue is
    emptied and ``evt_valid`` is low. The APB slave sees the core in reset
    through a synchronizer on ``pclk``. From then on it ends every transfer
@@ -226,7 +228,8 @@ PITCH / 2 <= abs(d) < 3 PITCH / 2         ADVANCE     ``rad_ref`` += PITCH
 abs(d) >= 3 PITCH / 2                     FLUSH1      next bin 0 is FLUSH2
 ========================================  ==========  =======================
 
-``PITCH / 2`` and ``3 PITCH / 2`` are rounded down. The tracker also keeps the
+``PITCH / 2`` and ``3 PITCH / 2`` are rounded down. For ``d`` = -2^23,
+``abs(d)`` is 2^23. The tracker also keeps the
 number ``N`` of the next track to finish (0 after reset). ADVANCE and FLUSH2
 finish track ``N`` and add one. FLUSH1 finishes track ``N`` and adds one.
 HOLD finishes nothing. The combiner labels the finished bins of a
@@ -346,13 +349,14 @@ that flags a read and a write on one SRAM port in one cycle.
 Combiner
 ~~~~~~~~
 
-``tae_combiner`` takes the four finished-bin streams into FIFOs of four
-entries and pops one bin from each when all four have one. The four heads
-must carry the same bin index; otherwise ``STATUS.ALIGN_ERR`` is set and the
-oldest heads are popped. Each value is scaled by its 16-bit gain (Q8.8) and
-saturated::
+``tae_combiner`` scales each finished bin by its collector's 16-bit gain
+(Q8.8) and saturates it as the bin enters that collector's FIFO::
 
    g[c] = min(65535, (value[c] * GAIN[c]) >> 8)
+
+The FIFOs hold four entries each, and one bin is popped from each when all
+four have one. The four heads must carry the same bin index; otherwise
+``STATUS.ALIGN_ERR`` is set and the oldest heads are popped.
 
 The zone index is ``min(255, track >> ZONE_SHIFT)``. The 32-bit zone word is
 read from the threshold SRAM once per track into a register. Bits 15:0 are the
@@ -453,7 +457,9 @@ Test controls follow "Round 13 — Combined answers":
 * In ``test_mode`` every bit of an SRAM's read data is replaced by the value
   of one scan flop in the SRAM wrapper, so no unknown from the macro enters
   the chains (A11). Outside shift that flop takes the SRAM's ``A_MEN`` at
-  every edge, so a read in capture returns all ones.
+  every edge, so a read in capture returns all ones. ``test_mode`` may also
+  be raised and lowered while the clocks run with ``scan_en`` low, and the
+  read data follow it from the next read.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -474,6 +480,8 @@ with data 0 for all zeros and all ones for 1, and every bit mask set.
 * While a run is active the tracker emits no crossing.
 * A run, or one aborted by clearing start or by ``trst_n``, marks the rows
   empty, puts the merges in resync and empties the event queue.
+* A complete run leaves every selected SRAM holding zeros, so ``ZONE`` words
+  read 0 after a run until they are written.
 * A controller sets a SRAM's fail bit at the first miscompare and holds it. It
   raises done at least one cycle after its last compare. Start and done cross
   between ``tck`` and ``clk`` through synchronizers. Fail is captured into the

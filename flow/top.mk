@@ -35,7 +35,7 @@ export TOP_SUPPLY_TAPS = 5
 export TOP_TAP_KEEPOUT = 200.0
 
 # PLACEMENT
-export TOP_PLACE_DENSITY = 0.70
+export TOP_PLACE_DENSITY = 0.85
 
 # REPAIR
 # Setup margin (ns), slew and capacitance margins (%).

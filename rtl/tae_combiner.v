@@ -121,6 +121,85 @@ module tae_combiner (
         end
     end
 
+    // GAIN
+    // Each stream is scaled and saturated before its FIFO, so that a lane's
+    // multipliers stand between its partition and the FIFOs. The multiply is
+    // split into its four 8x8 products, registered, and summed in the next
+    // stage. Bits 7:0 of the full product never reach the Q8.8 result.
+    reg  [63:0]  gain_local;           // copy beside the multipliers
+    reg  [3:0]   input_valid;
+    reg  [47:0]  input_index;
+    reg  [63:0]  input_value;
+    reg  [3:0]   product_valid;
+    reg  [47:0]  product_index;
+    reg  [127:0] outer_product;        // value high by gain high, above value low by gain low
+    reg  [63:0]  low_cross;            // value low by gain high
+    reg  [63:0]  high_cross;           // value high by gain low
+    reg  [3:0]   scaled_valid;
+    reg  [47:0]  scaled_index;
+    reg  [63:0]  scaled_value;
+
+    wire [127:0] outer_next;
+    wire [63:0]  low_cross_next;
+    wire [63:0]  high_cross_next;
+    wire [63:0]  saturated;
+    // verilator lint_off UNUSEDSIGNAL
+    wire [127:0] full_product;
+    // verilator lint_on UNUSEDSIGNAL
+
+    // The register block sits far from the multipliers, so each gain is
+    // copied into a register here and used one cycle after it is written.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_local <= {4{16'h0100}};
+        end else begin
+            gain_local <= gain;
+        end
+    end
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_gain
+            assign outer_next[32*lane+16 +: 16]   = input_value[16*lane+8 +: 8] * gain_local[16*lane+8 +: 8];
+            assign outer_next[32*lane +: 16]      = input_value[16*lane +: 8] * gain_local[16*lane +: 8];
+            assign low_cross_next[16*lane +: 16]  = input_value[16*lane +: 8] * gain_local[16*lane+8 +: 8];
+            assign high_cross_next[16*lane +: 16] = input_value[16*lane+8 +: 8] * gain_local[16*lane +: 8];
+
+            assign full_product[32*lane +: 32] = outer_product[32*lane +: 32]
+                                               + {8'd0, low_cross[16*lane +: 16], 8'd0}
+                                               + {8'd0, high_cross[16*lane +: 16], 8'd0};
+            assign saturated[16*lane +: 16]    = (full_product[32*lane+24 +: 8] != 8'd0) ? 16'hFFFF : full_product[32*lane+8 +: 16];
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid   <= 4'd0;
+            input_index   <= 48'd0;
+            input_value   <= 64'd0;
+            product_valid <= 4'd0;
+            product_index <= 48'd0;
+            outer_product <= 128'd0;
+            low_cross     <= 64'd0;
+            high_cross    <= 64'd0;
+            scaled_valid  <= 4'd0;
+            scaled_index  <= 48'd0;
+            scaled_value  <= 64'd0;
+        end else begin
+            input_valid   <= bin_valid & {4{~clear}};
+            product_valid <= input_valid & {4{~clear}};
+            scaled_valid  <= product_valid & {4{~clear}};
+            input_index   <= bin_index;
+            input_value   <= bin_value;
+            product_index <= input_index;
+            outer_product <= outer_next;
+            low_cross     <= low_cross_next;
+            high_cross    <= high_cross_next;
+            scaled_index  <= product_index;
+            scaled_value  <= saturated;
+        end
+    end
+
     // INPUT FIFOS
     wire [3:0]  head_valid;
     wire [47:0] head_index;
@@ -128,16 +207,15 @@ module tae_combiner (
     wire [3:0]  fifo_full;
     wire [3:0]  pop;
 
-    genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_fifo
             tae_bin_fifo u_fifo (
                 .clk        (clk),
                 .rst_n      (rst_n),
                 .clear      (clear),
-                .push       (bin_valid[lane]),
-                .push_index (bin_index[12*lane +: 12]),
-                .push_value (bin_value[16*lane +: 16]),
+                .push       (scaled_valid[lane]),
+                .push_index (scaled_index[12*lane +: 12]),
+                .push_value (scaled_value[16*lane +: 16]),
                 .pop        (pop[lane]),
                 .head_valid (head_valid[lane]),
                 .head_index (head_index[12*lane +: 12]),
@@ -241,77 +319,18 @@ module tae_combiner (
         end
     end
 
-    // GAIN
-    // The multiply is split over two stages. Each product is formed as two
-    // 16x8 halves here and added in the threshold stage. Bits 7:0 of the
-    // lower half never reach the Q8.8 result.
-    reg  [63:0] scaled_low;            // bits 23:8 of value times gain bits 7:0
-    reg  [95:0] scaled_high;           // value times gain bits 15:8
-    reg         scaled_valid;
-    reg  [11:0] scaled_index;
-    reg  [15:0] scaled_track;
-    reg  [31:0] scaled_zone;
-
-    reg  [63:0] gain_local;            // copy beside the multipliers
-    // verilator lint_off UNUSEDSIGNAL
-    wire [95:0] low_product;
-    // verilator lint_on UNUSEDSIGNAL
-    wire [95:0] high_product;
-
-    // The register block sits far from the multipliers, so each gain is
-    // copied into a register here and used one cycle after it is written.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            gain_local <= {4{16'h0100}};
-        end else begin
-            gain_local <= gain;
-        end
-    end
-
-    generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : g_gain
-            assign low_product[24*lane +: 24]  = {8'd0, aligned_value[16*lane +: 16]} * {16'd0, gain_local[16*lane +: 8]};
-            assign high_product[24*lane +: 24] = {8'd0, aligned_value[16*lane +: 16]} * {16'd0, gain_local[16*lane+8 +: 8]};
-        end
-    endgenerate
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            scaled_low   <= 64'd0;
-            scaled_high  <= 96'd0;
-            scaled_valid <= 1'b0;
-            scaled_index <= 12'd0;
-            scaled_track <= 16'd0;
-            scaled_zone  <= 32'd0;
-        end else begin
-            scaled_valid <= aligned_valid & ~clear;
-
-            if (aligned_valid) begin
-                scaled_low   <= {low_product[95:80], low_product[71:56], low_product[47:32], low_product[23:8]};
-                scaled_high  <= high_product;
-                scaled_index <= aligned_index;
-                scaled_track <= aligned_track;
-                scaled_zone  <= aligned_zone;
-            end
-        end
-    end
-
-    // SATURATION AND THRESHOLD
+    // THRESHOLD
     reg  [63:0] level;
     reg  [3:0]  above;
     reg         level_valid;
     reg  [11:0] level_index;
     reg  [15:0] level_track;
 
-    wire [95:0] scaled_sum;            // bits 31:8 of each product
-    wire [63:0] saturated;
     wire [3:0]  exceeds;
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_threshold
-            assign scaled_sum[24*lane +: 24]  = scaled_high[24*lane +: 24] + {8'd0, scaled_low[16*lane +: 16]};
-            assign saturated[16*lane +: 16]   = (scaled_sum[24*lane+16 +: 8] != 8'd0) ? 16'hFFFF : scaled_sum[24*lane +: 16];
-            assign exceeds[lane]              = saturated[16*lane +: 16] > scaled_zone[16*(lane/2) +: 16];
+            assign exceeds[lane] = aligned_value[16*lane +: 16] > aligned_zone[16*(lane/2) +: 16];
         end
     endgenerate
 
@@ -323,13 +342,13 @@ module tae_combiner (
             level_index <= 12'd0;
             level_track <= 16'd0;
         end else begin
-            level_valid <= scaled_valid & ~clear;
+            level_valid <= aligned_valid & ~clear;
 
-            if (scaled_valid) begin
-                level       <= saturated;
+            if (aligned_valid) begin
+                level       <= aligned_value;
                 above       <= exceeds;
-                level_index <= scaled_index;
-                level_track <= scaled_track;
+                level_index <= aligned_index;
+                level_track <= aligned_track;
             end
         end
     end
@@ -496,6 +515,6 @@ module tae_combiner (
         end
     end
 
-    assign empty = ~(|head_valid) & ~aligned_valid & ~scaled_valid & ~level_valid & ~bin_valid_q & ~event_valid & ~late_valid;
+    assign empty = ~(|input_valid) & ~(|product_valid) & ~(|scaled_valid) & ~(|head_valid) & ~aligned_valid & ~level_valid & ~bin_valid_q & ~event_valid & ~late_valid;
 
 endmodule

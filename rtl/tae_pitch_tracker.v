@@ -325,13 +325,18 @@ module tae_pitch_tracker (
     // REVOLUTION DECISION
     // The operation is formed every cycle and registered into the stamp, and
     // the reference and track number follow one cycle after a bin 0 crossing.
-    // The low half of the travel is subtracted at the port, a cycle ahead of
-    // the rest. The reference it uses can lag by a cycle, which is harmless
-    // because bin 0 crossings are at least 4,096 cycles apart. A negative
-    // travel is compared in one's complement against limits less one, which
-    // keeps the negation out of the path.
+    // The travel is subtracted at the port, a cycle ahead, with the high half
+    // formed for either borrow of the low half. The reference it uses can lag
+    // by a cycle, which is harmless because bin 0 crossings are at least 4,096
+    // cycles apart. A negative travel is compared in one's complement against
+    // limits less one, which keeps the negation out of the path. PITCH is
+    // copied beside the decision and used one cycle later, which a write
+    // through the clock crossing cannot observe.
+    reg [23:0] pitch_local;
     reg [11:0] travel_low;
     reg        travel_borrow;
+    reg [11:0] travel_high_clear;      // without the low half's borrow
+    reg [11:0] travel_high_less;       // with it
     reg [22:0] half_pitch;
     reg [24:0] three_half_pitch;
     reg [25:0] half_pitch_less;        // signed
@@ -360,7 +365,7 @@ module tae_pitch_tracker (
     assign emit              = crossed & ~suppress;
     assign decide            = emit & (phi[23:12] == 12'd0);
     assign travel_low_next   = {1'b0, enc_rad_count[11:0]} - {1'b0, rad_reference[11:0]};
-    assign travel_high       = rad_q[23:12] - rad_reference[23:12] - {11'd0, travel_borrow};
+    assign travel_high       = travel_borrow ? travel_high_less : travel_high_clear;
     assign travel            = {travel_high, travel_low};
     assign travel_folded     = travel[23] ? ~travel : travel;
     assign within_half       = travel[23] ? ($signed({2'b00, travel_folded}) < $signed(half_pitch_less))
@@ -374,12 +379,15 @@ module tae_pitch_tracker (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            pitch_local           <= 24'd0;
             half_pitch            <= 23'd0;
             three_half_pitch      <= 25'd0;
             half_pitch_less       <= 26'h3FFFFFF;
             three_half_pitch_less <= 26'h3FFFFFF;
             travel_low            <= 12'd0;
             travel_borrow         <= 1'b0;
+            travel_high_clear     <= 12'd0;
+            travel_high_less      <= 12'd0;
             rad_reference         <= 24'd0;
             rad_decided           <= 24'd0;
             travel_positive       <= 1'b0;
@@ -387,18 +395,21 @@ module tae_pitch_tracker (
             track_number          <= 16'd0;
             decided               <= 1'b0;
         end else begin
-            half_pitch            <= pitch[23:1];
-            three_half_pitch      <= {1'b0, pitch} + {2'b00, pitch[23:1]};
+            pitch_local           <= pitch;
+            half_pitch            <= pitch_local[23:1];
+            three_half_pitch      <= {1'b0, pitch_local} + {2'b00, pitch_local[23:1]};
             half_pitch_less       <= {3'b000, half_pitch} - 26'd1;
             three_half_pitch_less <= {1'b0, three_half_pitch} - 26'd1;
             travel_low            <= travel_low_next[11:0];
             travel_borrow         <= travel_low_next[12];
+            travel_high_clear     <= enc_rad_count[23:12] - rad_reference[23:12];
+            travel_high_less      <= enc_rad_count[23:12] + ~rad_reference[23:12];
             rad_decided           <= rad_q;
             travel_positive       <= ~travel[23] & (travel != 24'd0);
             decided               <= decide;
 
             if (decided & (trk_op == OP_ADVANCE)) begin
-                rad_reference <= travel_positive ? rad_reference + pitch : rad_reference - pitch;
+                rad_reference <= travel_positive ? rad_reference + pitch_local : rad_reference - pitch_local;
             end
 
             if (decided & (trk_op == OP_FLUSH2)) begin

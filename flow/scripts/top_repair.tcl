@@ -12,6 +12,25 @@ estimate_parasitics -placement
 # long channel wires from the logic in the strip.
 buffer_ports -inputs -outputs
 
+# PARTITION SCAN ENABLE
+# The partitions' scan_en pins get a buffer of their own at the port. On the
+# leaves of the tree that repair builds for the top's four thousand registers
+# they came in 0.3 to 0.6 ns late.
+set block [ord::get_db_block]
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_en_partitions]
+set scan_enable_net [odb::dbNet_create $block scan_en_partitions]
+[$scan_enable_buffer findITerm A] connect [$scan_enable_port getNet]
+[$scan_enable_buffer findITerm X] connect $scan_enable_net
+set scan_enable_pin [[lindex [$scan_enable_port getBPins] 0] getBBox]
+$scan_enable_buffer setLocation [$scan_enable_pin xMax] [$scan_enable_pin yMin]
+$scan_enable_buffer setPlacementStatus PLACED
+foreach name {u_col0 u_col1 u_col2 u_col3} {
+    set iterm [[$block findInst $name] findITerm scan_en]
+    $iterm disconnect
+    $iterm connect $scan_enable_net
+}
+
 # ELECTRICAL
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
 
