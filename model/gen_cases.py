@@ -35,6 +35,16 @@ TAIL_BINS = 40
 THRESHOLD01 = 6000
 THRESHOLD23 = 9000
 
+RADIAL_PITCH = 0x0AAAAA  # high bits set in PITCH and in 3 * PITCH / 2
+DECISION_MARGIN = 400
+BIST_WINDOW = 16000
+
+LEVEL_GAINS = [0x0100, 0x01FF, 0x0155, 0x2AAB]
+LEVEL_THRESHOLDS = [(0x1235, 0x0ABC), (0x5AAA, 0x3FFF), (0x7FFE, 0x8001), (0x0001, 0xFFFE), (0x8000, 0x2468),
+                    (0xC3A5, 0x0100)]
+PLATEAU = 24
+PLATEAU_GAP = 28
+
 
 # SHAPES
 
@@ -256,11 +266,13 @@ class Builder:
         self.crossing = []
         self.decision_lines = []
         self.fast = []
+        self.step_values = set()
         idle = self.idle_schedule(0, 0)
         for line in range(length):
             stamp = tracker.clock(counts[line], indexes[line], 0, line in idle)
             self.phi.append(tracker.phi)
             self.fast.append(tracker.fast)
+            self.step_values.add(tracker.step)
             self.crossing.append(stamp.bin if stamp else None)
             if stamp is not None and stamp.bin == 0:
                 self.decision_lines.append(line)
@@ -311,6 +323,26 @@ class Builder:
                 if first <= line < last:
                     position += Fraction(amount, last - first)
             rads.append(int(position) % tae.PHI_MOD if line else 0)
+        self.rads = rads
+
+    def stage_targets(self, targets):
+        """Radial counts that sit at targets[k] around decision k and move between decisions."""
+        decisions = self.decision_lines
+        rads = [0] * self.length
+        for line in range(1, self.length):
+            following = next((k for k, first in enumerate(decisions) if line < first + DECISION_MARGIN), None)
+            if following is None or following >= len(targets):
+                rads[line] = targets[-1]
+                continue
+            target = targets[following]
+            start = decisions[following] - DECISION_MARGIN
+            if following == 0 or line >= start:
+                rads[line] = target
+                continue
+            previous = targets[following - 1]
+            first = decisions[following - 1] + DECISION_MARGIN
+            step = tae.signed(target - previous, 24)
+            rads[line] = (previous + step * (line - first) // (start - first)) % tae.PHI_MOD
         self.rads = rads
 
     def revolution_radius(self, revolution, target_bin=2048):
@@ -609,6 +641,183 @@ def case_stalls(rng, taps):
     )
 
 
+def flat_coefficients(taps):
+    """Coefficients whose sum over all taps is exactly 1.0, so a plateau passes unchanged."""
+    count = tae.coefficient_count(taps)
+    if taps % 2 == 0:
+        coefs = [16384 // count] * count
+        coefs[-1] += 16384 - sum(coefs)
+    else:
+        coefs = [32768 // taps] * count
+        coefs[-1] = 32768 - 2 * sum(coefs[:-1])
+    return coefs
+
+
+def scaled(sample, gain):
+    return min(65535, (sample * gain) >> 8)
+
+
+def reachable(gain):
+    """Scaled value of each sample level, and the lowest level for each value."""
+    levels = {}
+    for sample in range(65536):
+        levels.setdefault(scaled(sample, gain), sample)
+    return levels
+
+
+def level_plan(gains, thresholds):
+    """Plateaus just below, at and just above every threshold, for every collector, then ties."""
+    tables = [reachable(gain) for gain in gains]
+    plateaus = []
+    for low, high in thresholds:
+        for collector, table in enumerate(tables):
+            threshold = low if collector < 2 else high
+            below = max(value for value in table if value <= threshold)
+            above = [value for value in table if value > threshold]
+            values = [below - 1 if below - 1 in table else below, below] + ([min(above)] if above else [])
+            for value in values:
+                plateaus.append({collector: table[value]})
+
+    # Ties between collectors, where the lowest index names the peak
+    for group, target in (((0, 1), 0x9000), ((2, 3), 0xA000), ((1, 3), 0xF000), ((0, 1, 2, 3), 0xB000)):
+        common = set.intersection(*(set(v for v in tables[c] if v >= target) for c in group))
+        value = min(common)
+        plateaus.append({c: tables[c][value] for c in group})
+    return plateaus
+
+
+def case_levels(rng, taps):
+    builder = Builder(rng, taps)
+    builder.config.gains = list(LEVEL_GAINS)
+    builder.config.coefs = [flat_coefficients(taps) for _ in range(tae.COLLECTORS)]
+    builder.config.zone_shift = 0
+    # The last track has only the tail of the stimulus
+    for zone, (low, high) in enumerate(LEVEL_THRESHOLDS + LEVEL_THRESHOLDS[:1]):
+        builder.config.zones[zone] = (high << 16) | low
+    spindle = full_rate_spindle(0x3C3C)
+    builder.run_spindle(spindle, 40000)
+    builder.end_after(len(LEVEL_THRESHOLDS))
+    builder.stage([(0, 1)])
+
+    # Sample plateaus in angle, the same in every revolution
+    plateaus = level_plan(LEVEL_GAINS, LEVEL_THRESHOLDS)
+    pitch = PLATEAU + PLATEAU_GAP
+    if len(plateaus) * pitch > tae.BINS:
+        raise ValueError("%d plateaus do not fit in a revolution" % len(plateaus))
+    lines = [tae.Line()]
+    for line in range(1, builder.length):
+        position = (builder.phi[line] >> 12) % pitch
+        index = (builder.phi[line] >> 12) // pitch
+        data = [0] * tae.COLLECTORS
+        if position < PLATEAU and index < len(plateaus):
+            for collector, sample in plateaus[index].items():
+                data[collector] = sample
+        lines.append(tae.Line(
+            data=tuple(data),
+            valid=(1, 1, 1, 1),
+            spin_count=builder.counts[line],
+            spin_index=builder.indexes[line],
+            rad_count=builder.rads[line],
+        ))
+    return Case(
+        name="levels",
+        description="scaled values just below, at and just above each threshold, saturation and ties",
+        rate="1",
+        config=builder.config,
+        lines=lines,
+        notes={"builder": builder, "plateaus": plateaus},
+    )
+
+
+def radial_plan(pitch):
+    """Radial counts at each decision, at or beside every threshold in both directions."""
+    half = pitch // 2
+    three_half = 3 * pitch // 2
+    steps = [
+        ("move", -half), ("move", -(half - 1)), ("move", -(three_half - 1)), ("move", half - 1),
+        ("move", half), ("move", three_half - 1), ("move", -pitch), ("move", -three_half),
+        ("at", 0x7FFF80), ("move", three_half - 1), ("move", -half), ("move", three_half),
+        ("at", 0xFFFFF0), ("move", pitch), ("move", -(1 << 23)), ("at", 0x123456), ("move", half + 1),
+    ]
+    reference = 0
+    targets = []
+    for kind, amount in steps:
+        count = (reference + amount) % tae.PHI_MOD if kind == "move" else amount
+        targets.append(count)
+        travel = tae.signed(count - reference, 24)
+        if kind == "at":
+            reference = count
+        elif half <= abs(travel) < three_half:
+            reference = (reference + (pitch if travel > 0 else -pitch)) % tae.PHI_MOD
+    return targets
+
+
+def case_bist(rng, taps):
+    builder, spindle = full_rate_builder(rng, taps, 0x1C0D, 1)
+    builder.run_spindle(spindle, 60000)
+
+    # Idle window long enough for a BIST run and the configuration after it
+    idle_on = builder.line_at_bin(2, 1200)
+    builder.idle = [(idle_on, idle_on + BIST_WINDOW)]
+    builder.run_spindle(spindle, 60000)
+    builder.end_after(5)
+    builder.stage([(0, 1)])
+
+    scene = Scene(background=(700, 900, 500, 1200), noise=(60, 80, 40, 90))
+    band = (-PITCH, builder.rads[-1] + 2 * PITCH)
+    builder.random_defects(scene, band, 900, keep_out=[(1500, 2100), (1150, 1300)])
+    builder.patch(scene, 1500, 2100, band[0], band[1], (3, 1))
+    lines = builder.samples(scene, builder.sparse_valid(0.8))
+    return Case(
+        name="bist",
+        description="function, an idle window that holds a BIST run, then the function again",
+        rate="1",
+        config=builder.config,
+        lines=lines,
+        idle=builder.idle,
+        notes={"builder": builder},
+    )
+
+
+RADIAL_DECISIONS = ["ADVANCE", "HOLD", "ADVANCE", "HOLD", "ADVANCE", "ADVANCE", "ADVANCE", "FLUSH1", "FLUSH2",
+                    "ADVANCE", "ADVANCE", "FLUSH1", "FLUSH2", "ADVANCE", "FLUSH1", "FLUSH2", "ADVANCE"]
+
+
+def case_radial(rng, taps):
+    builder = Builder(rng, taps)
+    builder.collectors(WORKLOAD_GAINS, WORKLOAD_SETS)
+    builder.zones(1, 16, 0.04)
+    builder.config.pitch = RADIAL_PITCH
+
+    # Speeds whose steps have most bits set, with slow drifts between them
+    spindle = Spindle(
+        [(1, Fraction(1, 2)), (1500, Fraction(3055, 4096)), (30000, Fraction(3055, 4096)),
+         (42000, Fraction(3701, 4096)), (70000, Fraction(3701, 4096)), (80000, Fraction(2925, 4096))],
+        start_count=0x5A17,
+        index_at_start=True,
+    )
+    targets = radial_plan(RADIAL_PITCH)
+    builder.run_spindle(spindle, 110000)
+    builder.end_after(len(targets) - 1)
+    builder.stage_targets(targets)
+
+    # Defects seen at every radius, so that each revolution has events
+    scene = Scene(background=(650, 850, 550, 1100), noise=(50, 60, 40, 80))
+    builder.random_defects(scene, (0, 0), 260, keep_out=[(3000, 3400)])
+    for defect in scene.defects:
+        defect.radial_width = 4.0 * tae.PHI_MOD
+    builder.patch(scene, 3000, 3400, -float(tae.PHI_MOD), 2.0 * tae.PHI_MOD, (1, 3))
+    lines = builder.samples(scene, builder.sparse_valid(0.7))
+    return Case(
+        name="radial",
+        description="large pitch, inward and outward travel at every decision threshold, radial count wrap",
+        rate="0",
+        config=builder.config,
+        lines=lines,
+        notes={"builder": builder},
+    )
+
+
 CASES = [
     ("workload", case_workload),
     ("rate2", lambda rng, taps: case_rate(rng, taps, 2)),
@@ -617,6 +826,9 @@ CASES = [
     ("flush", case_flush),
     ("overspeed", case_overspeed),
     ("stalls", case_stalls),
+    ("radial", case_radial),
+    ("bist", case_bist),
+    ("levels", case_levels),
 ]
 
 
@@ -681,7 +893,7 @@ def check_scenario(case, top):
     events = top.events
     status = top.status()
     problems = []
-    if 0 in top.tracker.suppressed:
+    if 0 in top.tracker.suppressed and case.name != "bist":
         problems.append("a suppressed crossing into bin 0")
     if builder.spindle.clamped:
         problems.append("index clamped the encoder count")
@@ -711,6 +923,21 @@ def check_scenario(case, top):
             problems.append("decisions %s" % decisions)
         if any(event.track < 2 for event in events):
             problems.append("events from rows that must stream zeros")
+    if case.name == "levels":
+        if set(decisions) != {"ADVANCE"}:
+            problems.append("decisions %s" % decisions)
+        for track in range(len(LEVEL_THRESHOLDS)):
+            if not any(event.track == track for event in events):
+                problems.append("no event in track %d" % track)
+    if case.name == "bist":
+        if decisions != ["ADVANCE", "ADVANCE", "ADVANCE", "FLUSH1", "FLUSH2", "ADVANCE"]:
+            problems.append("decisions %s" % decisions)
+    if case.name == "radial":
+        if decisions != RADIAL_DECISIONS:
+            problems.append("decisions %s" % decisions)
+        steps = {step for step in builder.step_values if bin(step).count("1") >= 6}
+        if len(steps) < 20:
+            problems.append("only %d steps with six bits set or more" % len(steps))
     if case.name == "overspeed":
         if status != tae.STATUS_LOST_TRACK | (1 << (tae.STATUS_SMP_MISS_SHIFT + 2)):
             problems.append("status 0x%03X" % status)

@@ -102,6 +102,8 @@ module tae_tb;
   logic [31:0] pwdata = '0;
   logic tms = 1'b1;
   logic tdi = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   wire [63:0] evt_data;
   wire evt_valid;
@@ -143,8 +145,8 @@ module tae_tb;
     .tms            (tms),
     .tdi            (tdi),
     .tdo            (tdo),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .scan_in        (8'd0),
     .scan_out       (scan_out)
   );
@@ -556,6 +558,8 @@ module tae_tb;
   int stalled_cycles = 0;
   bit hold_pending = 1'b0;
   logic [63:0] hold_data = '0;
+  bit logging = 1'b0;
+  logic [63:0] event_log [$];
 
   function automatic void score_reset(input int mode);
     score_mode = mode;
@@ -570,6 +574,7 @@ module tae_tb;
   function automatic void take_event(input logic [63:0] data);
     int found;
     events_received++;
+    if (logging) event_log.push_back(data);
     if (!judging) return;
     events_judged++;
     case (score_mode)
@@ -629,6 +634,7 @@ module tae_tb;
   // STIMULUS REPLAY
   int replay_line = -1;
   bit replay_done = 1'b0;
+  bit silent_collector = 1'b0;
 
   task automatic replay(input int line_count, input int stop_after_events);
     replay_done = 1'b0;
@@ -638,6 +644,7 @@ module tae_tb;
       @(posedge clk);
       #1;
       port_word = stim_lines[line];
+      if (silent_collector) port_word[60] = 1'b0;
       replay_line = line;
       foreach (idle_on[i]) begin
         if (idle_on[i] == line) fork apb_write(ADDR_CTRL, 32'd1); join_none
@@ -781,9 +788,41 @@ module tae_tb;
     if (measure && idle_on.size() == 0) begin
       fork measure_rate(); join_none
     end
+    if (idle_on.size() == 0) begin
+      fork zone_reader(); join_none
+    end
     replay(stim_lines.size(), 0);
     drain_and_judge();
     wait (measure_done);
+  endtask
+
+  // ZONE reads meet the combiner's own zone reads now and then
+  task automatic zone_reader();
+    int writes [$];
+    int reads;
+    foreach (config_writes[i]) if (config_writes[i][43:32] >= ADDR_ZONE) writes.push_back(i);
+    if (writes.size() == 0) return;
+    reads = 0;
+    while (!replay_done) begin
+      apb_check(config_writes[writes[reads % writes.size()]][43:32], config_writes[writes[reads % writes.size()]][31:0],
+                32'hFFFF_FFFF, "ZONE read while the function runs");
+      reads++;
+
+      // Other transfers claim the bus first
+      @(posedge pclk);
+      #2;
+    end
+  endtask
+
+  // TEST: DECISION AND THRESHOLD EDGES
+  task automatic test_edges();
+    test_replay("radial", 1'b0);
+    load_case("levels");
+    @(posedge clk);
+    #1;
+    port_word = stim_lines[0];
+    core_reset();
+    test_replay("levels", 1'b1);
   endtask
 
   // TEST: EVENT STALLS
@@ -1059,27 +1098,197 @@ module tae_tb;
     repeat (200) @(posedge clk);
     $display("case %s after rst_n: %0d events judged", name, events_judged);
     if (events_judged == 0) fail("events flow again after rst_n");
+
+    test_mode_resets();
+    test_mode_reads();
+    test_mode_queue();
+    release_check();
+  endtask
+
+  // A partition leaves reset at the second clk edge after rst_n rises, so a
+  // sample presented just before that edge is not taken. Collector 0 then
+  // never gets a sample, and its bins stay 0.
+  task automatic release_check();
+    int collector0;
+    load_case("workload");
+    @(posedge clk);
+    #1;
+    port_word = stim_lines[0];
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    @(posedge clk);
+    #1;
+    port_word[79:64] = 16'd60000;
+    port_word[60] = 1'b1;
+    @(posedge clk);
+    #1;
+    port_word[79:64] = 16'd0;
+    port_word[60] = 1'b0;
+    repeat (64) @(posedge pclk);
+    apply_config();
+    score_reset(SCORE_OFF);
+    event_log.delete();
+    logging = 1'b1;
+    silent_collector = 1'b1;
+    replay(stim_lines.size(), 0);
+    silent_collector = 1'b0;
+    logging = 1'b0;
+    collector0 = 0;
+    foreach (event_log[i]) if (event_log[i][3]) collector0++;
+    $display("release check: %0d events, %0d with collector 0", event_log.size(), collector0);
+    if (event_log.size() < 100) fail("release check: events of collectors 1 to 3 flow");
+    if (collector0 != 0) fail("sample before the second edge after rst_n rises is not taken");
+  endtask
+
+  // TEST MODE
+  // test_mode is raised with the clocks running and scan_en low, so every
+  // register keeps its function and only the reset synchronizers and the
+  // SRAM read data change.
+  task automatic test_mode_resets();
+    int coef_count;
+    coef_count = (meta_taps + 1) / 2;
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < coef_count; k++) apb_write(ADDR_COEF + 12'(32 * c + 4 * k), 32'(16'h4100 + 16 * c + k));
+    apb_write(ADDR_GAIN0 + 12'h4, 32'h0000_0ABC);
+    apb_check(ADDR_COEF + 12'h60, 32'h4130, 32'hFFFF_FFFF, "COEF written in test mode");
+
+    // Raw rst_n resets every domain at once
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b1;
+    repeat (64) @(posedge pclk);
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < coef_count; k++)
+        apb_check(ADDR_COEF + 12'(32 * c + 4 * k), 32'd0, 32'hFFFF_FFFF, "COEF cleared by rst_n in test mode");
+    apb_check(ADDR_GAIN0 + 12'h4, 32'h100, 32'hFFFF_FFFF, "GAIN1 cleared by rst_n in test mode");
+    apb_check(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL cleared by rst_n in test mode");
+    apb_check(ADDR_STATUS, BIT_IDLE_READY, 32'hFFFF_FFFF, "STATUS after rst_n in test mode");
+
+    // Reads of the threshold SRAM return ones
+    apb_write(ADDR_ZONE + 12'h24, 32'h1357_9BDF);
+    apb_check(ADDR_ZONE + 12'h24, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "ZONE reads all ones in test mode");
+    test_mode = 1'b0;
+    apb_check(ADDR_ZONE + 12'h24, 32'h1357_9BDF, 32'hFFFF_FFFF, "ZONE written in test mode");
+  endtask
+
+  // Track rows read as ones in a window of test mode. Only collector 1 can
+  // pass its threshold, and with zero coefficients only through the rows.
+  task automatic test_mode_reads();
+    logic [31:0] track;
+    int long_runs;
+    load_case("workload");
+    @(posedge clk);
+    #1;
+    port_word = stim_lines[0];
+    core_reset();
+    apb_write(ADDR_SPIN_SCALE, expected_config(ADDR_SPIN_SCALE, 32'h100));
+    apb_write(ADDR_GAIN0, 32'd0);
+    apb_write(ADDR_GAIN0 + 12'h8, 32'd0);
+    apb_write(ADDR_GAIN0 + 12'hC, 32'd0);
+    for (int z = 0; z < 16; z++) apb_write(ADDR_ZONE + 12'(4 * z), 32'hFFFF_8000);
+    apb_write(ADDR_CTRL, 32'd0);
+    score_reset(SCORE_OFF);
+    event_log.delete();
+    logging = 1'b1;
+    fork
+      begin
+        track = 0;
+        while (track < 3 && !replay_done) apb_read(ADDR_TRACK, track);
+        repeat (600) @(posedge clk);
+        test_mode = 1'b1;
+        repeat (1500) @(posedge clk);
+        test_mode = 1'b0;
+      end
+    join_none
+    replay(stim_lines.size(), 0);
+    repeat (200) @(posedge clk);
+    logging = 1'b0;
+
+    // One run in the window and one a revolution later, from the middle row
+    long_runs = 0;
+    foreach (event_log[i]) begin
+      if (event_log[i][6:3] != 4'b0010 || event_log[i][22:7] != 16'hFFFF || event_log[i][35:23] < 13'd1000)
+        fail($sformatf("rows read as ones in test mode give long runs of collector 1 at full scale: %016h", event_log[i]));
+      else long_runs++;
+    end
+    $display("test mode window: %0d events, %0d long runs", event_log.size(), long_runs);
+    if (long_runs != 2) fail($sformatf("test mode window gives two runs, got %0d", long_runs));
+  endtask
+
+  // Events that wait in the queue SRAM come out as ones in test mode
+  task automatic test_mode_queue();
+    int ones;
+    int first_ones;
+    load_case("workload");
+    @(posedge clk);
+    #1;
+    port_word = stim_lines[0];
+    core_reset();
+    apply_config();
+    score_reset(SCORE_OFF);
+    event_log.delete();
+    fork
+      begin
+        wait (events_received >= 100);
+        @(posedge clk);
+        #1;
+        evt_ready = 1'b0;
+        repeat (400) @(posedge clk);
+        test_mode = 1'b1;
+        logging = 1'b1;
+        @(posedge clk);
+        #1;
+        evt_ready = 1'b1;
+        repeat (200) @(posedge clk);
+        test_mode = 1'b0;
+        logging = 1'b0;
+      end
+    join_none
+    replay(stim_lines.size(), 0);
+
+    first_ones = -1;
+    ones = 0;
+    foreach (event_log[i]) begin
+      if (event_log[i] == '1) begin
+        ones++;
+        if (first_ones < 0) first_ones = i;
+      end
+    end
+    $display("test mode queue: %0d events after the stall, %0d all ones from event %0d", event_log.size(), ones, first_ones);
+    if (ones < 20) fail($sformatf("events read from the queue SRAM in test mode are all ones: %0d", ones));
+    if (first_ones < 0 || first_ones > 3) fail("events held in the output register come out first, then the SRAM's");
   endtask
 
   // TEST: MEMORY BIST
-  task automatic bist_run(input logic [17:0] select, input string name);
+  // Fail bits are checked against the SRAMs that the run's faults name
+  task automatic bist_run(input logic [17:0] select, input string name, input logic [17:0] faulty = 18'd0);
     bit start_held;
     logic [17:0] done;
     logic [17:0] failed;
+    logic [17:0] expected;
     logic [31:0] status;
     real limit_ns;
+    expected = select & faulty;
     mbist_scan(1'b1, select, start_held, done, failed);
     #1000.0;
     apb_read(ADDR_STATUS, status);
     if ((status & BIT_BIST_ACTIVE) == 0) fail($sformatf("%s: STATUS.BIST_ACTIVE during the run", name));
     limit_ns = $realtime + 300000.0;
     do begin
-      #5000.0;
+      if (faulty == 18'd0) #5000.0;
       mbist_scan(1'b1, select, start_held, done, failed);
+      if ((failed & ~done) != 18'd0 || (failed & done) != (expected & done))
+        fail($sformatf("%s: fail bits 0x%05h read with done 0x%05h, faulty 0x%05h", name, failed, done, expected));
     end while ((done & select) != select && $realtime < limit_ns);
     if (!start_held) fail($sformatf("%s: MBIST start reads back as held", name));
     if (done != select) fail($sformatf("%s: done bits 0x%05h, selected 0x%05h", name, done, select));
-    if (failed != 18'd0) fail($sformatf("%s: fail bits 0x%05h on good SRAMs", name, failed));
+    if (failed != expected) fail($sformatf("%s: fail bits 0x%05h, faulty SRAMs 0x%05h", name, failed, expected));
 
     // Clearing start clears done and fail
     mbist_scan(1'b0, select, start_held, done, failed);
@@ -1202,6 +1411,108 @@ module tae_tb;
     mbist_scan(1'b0, ALL_SRAMS, start_held, done, failed);
     #3000.0;
     bist_run(ALL_SRAMS, "BIST after a refused start");
+
+    // A run inside the idle window of a case, with every event judged
+    load_case("bist");
+    if (idle_on.size() != 1) stop("case bist has one idle window");
+    @(posedge clk);
+    #1;
+    port_word = stim_lines[0];
+    core_reset();
+    apply_config();
+    score_reset(SCORE_EXACT);
+    window_bist_done = 1'b0;
+    fork window_bist(); join_none
+    replay(stim_lines.size(), 0);
+    wait (window_bist_done);
+    drain_and_judge();
+  endtask
+
+  bit window_bist_done = 1'b0;
+
+  task automatic window_bist();
+    logic [3:0] captured_ir;
+    wait (replay_line >= idle_on[0]);
+    wait_status(BIT_IDLE_READY, BIT_IDLE_READY, 60, "IDLE_READY in the idle window");
+    tap_ir_scan(IR_MBIST, captured_ir);
+    bist_run(ALL_SRAMS, "BIST in the idle window");
+
+    // March C- ends on zeros, then the thresholds go back
+    foreach (config_writes[i])
+      if (config_writes[i][43:32] >= ADDR_ZONE)
+        apb_check(config_writes[i][43:32], 32'd0, 32'hFFFF_FFFF, "ZONE word cleared by the march");
+    foreach (config_writes[i])
+      if (config_writes[i][43:32] != ADDR_CTRL) apb_write(config_writes[i][43:32], config_writes[i][31:0]);
+    $display("BIST and configuration done at line %0d of the idle window %0d to %0d", replay_line, idle_on[0], idle_off[0]);
+    if (replay_line + 100 > idle_off[0]) fail("BIST and configuration end inside the idle window");
+    window_bist_done = 1'b1;
+  endtask
+
+  // Core reset alone, then time for the link flush
+  task automatic core_reset();
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    repeat (64) @(posedge pclk);
+  endtask
+
+  // TEST: MEMORY BIST ON FAULTY SRAMS
+  // The SRAM models take their faults from +sram_fault, and the bench reads
+  // the same list to know which fail bits must rise.
+  function automatic int sram_index(input string path);
+    int collector = -1;
+    int bank = -1;
+    for (int i = 0; i + 4 <= path.len(); i++) begin
+      if (path.substr(i, i + 4) == "u_col" && i + 5 < path.len()) collector = path[i + 5] - "0";
+      if (path.substr(i, i + 6) == "g_sram[" && i + 7 < path.len()) bank = path[i + 7] - "0";
+    end
+    for (int i = 0; i + 15 < path.len(); i++)
+      if (path.substr(i, i + 15) == "u_threshold_sram") return 16;
+    for (int i = 0; i + 11 < path.len(); i++)
+      if (path.substr(i, i + 11) == "u_event_sram") return 17;
+    if (collector >= 0 && collector < 4 && bank >= 0 && bank < 4) return 4 * collector + bank;
+    return -1;
+  endfunction
+
+  function automatic logic [17:0] faulty_srams(input string faults);
+    logic [17:0] mask = '0;
+    int first = 0;
+    int index;
+    for (int i = 0; i <= faults.len(); i++) begin
+      if (i == faults.len() || faults[i] == ",") begin
+        index = -1;
+        for (int j = first; j < i; j++)
+          if (faults[j] == ":") begin
+            index = sram_index(faults.substr(first, j - 1));
+            break;
+          end
+        if (index < 0) return '0;
+        mask[index] = 1'b1;
+        first = i + 1;
+      end
+    end
+    return mask;
+  endfunction
+
+  task automatic test_faults();
+    string faults;
+    logic [17:0] faulty;
+    logic [3:0] captured_ir;
+    extend_deadline(2.0e6);
+    if (!$value$plusargs("sram_fault=%s", faults)) stop("test faults has its SRAM faults in +sram_fault");
+    faulty = faulty_srams(faults);
+    if (faulty == 18'd0) stop($sformatf("sram_fault names SRAMs of the design: %s", faults));
+    $display("faulty SRAMs 0x%05h", faulty);
+
+    wait_status(BIT_IDLE_READY, BIT_IDLE_READY, 20, "IDLE_READY after reset");
+    tap_ir_scan(IR_MBIST, captured_ir);
+    bist_run(ALL_SRAMS, "BIST with faults on all SRAMs", faulty);
+    bist_run(~faulty, "BIST on the good SRAMs", faulty);
+    bist_run(faulty, "BIST on the faulty SRAMs", faulty);
+    bist_run(faulty ^ (faulty & (faulty - 18'd1)) | 18'h0_5555, "BIST on one faulty SRAM and a few good ones", faulty);
   endtask
 
   // TEST: REGISTERS
@@ -1403,10 +1714,12 @@ module tae_tb;
       "rate4": test_replay("rate4", 1'b1);
       "flush": test_replay("flush", 1'b0);
       "overspeed": test_replay("overspeed", 1'b0);
+      "edges": test_edges();
       "stalls": test_stalls();
       "resets": test_resets("workload");
       "bist": test_bist();
       "regs": test_regs();
+      "faults": test_faults();
       default: stop($sformatf("test %s exists", test_name));
     endcase
     finish_run();
