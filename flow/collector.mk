@@ -15,12 +15,14 @@ COLLECTOR_ENV = FLOW_PLATFORM=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	FLOW_SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram FLOW_SRAMS=RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # FLOORPLAN
-# Utilization is cell area over the core less the SRAM outlines. Lengths are in
+# Utilization is cell area over the core less the SRAM outlines. Cell area
+# grows about 18% from synthesis to repaired placement, so the core is sized
+# at 45% of the synthesized area to end near the 53% target. Lengths are in
 # um: the halo at the sides of each SRAM and the wider one along its pin edge,
 # the gap between the two SRAMs of a row, the east channel that takes the nets
 # from the signal pins down to the logic band, the margin from the SRAMs to the
 # core edge, and the space from core to die.
-COLLECTOR_FLOORPLAN = UTILIZATION=53 HALO=4.0 PIN_HALO=2.0 SRAM_GAP=6.0 EAST_CHANNEL=50.0 MARGIN=0.0 \
+COLLECTOR_FLOORPLAN = UTILIZATION=45 HALO=4.0 PIN_HALO=2.0 SRAM_GAP=6.0 EAST_CHANNEL=50.0 MARGIN=0.0 \
 	CORE_SPACE=3.78
 
 # PINS
