@@ -85,7 +85,8 @@ port                        dir  width  meaning
 ``test_mode``, ``scan_en``  in   1      test controls
 ``scan_in``, ``scan_out``   in,  2      chain ends
                             out
-``smp_data``, ``smp_valid``  in  16, 1  sample from the top-level port
+``smp_data``                in   16     sample from the top-level port
+``smp_valid``               in   1      sample present this cycle
 ``ang_cross``               in   1      a bin is crossed this cycle
 ``ang_skip``                in   1      crossings were suppressed before
                                         this one
@@ -209,48 +210,47 @@ selected, and stays 1 until start is cleared.
 Where requests meet
 -------------------
 
-======================================  ======================================
-case                                    outcome
-======================================  ======================================
-APB write to ``COEF`` while the filter  The new value is used from some bin
-runs                                    within 8 cycles of the write's
-                                        execution in the core. The bins in
-                                        those cycles may use the old or new
-                                        value of that coefficient (order
-                                        free). Set ``IDLE`` first for a clean
-                                        change.
-APB write to ``GAIN`` while bins       Bins that reach the gain stage from
-flow                                    the second cycle after the write's
-                                        execution use the new value. Earlier
-                                        bins, including those already in a
-                                        FIFO, use the old one.
-``SNAPSHOT`` while counters count       All five counters are captured at the
-                                        same edge. A bin counted at that edge
-                                        is not in the snapshot.
-APB access to ``ZONE`` against the      The combiner's read has priority and
-combiner's zone read                    the APB access waits one cycle. A
-                                        write to the zone of a running track
-                                        takes effect at the next track, since
-                                        the word is held for the track.
-Write to ``EVT_DROPS`` in a cycle with  The counter becomes 1.
-a drop
-W1C write in a cycle that sets the bit  The bit stays set.
-BIST start while the function runs      Refused, ``BIST_REFUSED`` set, no
-                                        SRAM touched.
-``trst_n`` during a BIST run            The run is aborted, rows marked empty,
-                                        event queue emptied.
-``rst_n`` and ``presetn`` together, in  Each side resets; the link flush runs
-any order or overlap                    after both are released, and the first
-                                        transfer after it completes normally.
-APB transfer in the first ``pclk``      Waits with ``pready`` low until the
-cycle after ``presetn`` ends            flush ends, then completes normally.
-APB transfer in the first ``pclk``      The ``pclk`` side sees the core in
-cycles after ``rst_n`` ends             reset through its synchronizer for
-                                        up to three ``pclk`` cycles after
-                                        ``rst_n`` rises, and a transfer that
-                                        starts then ends with ``pslverr`` = 1.
-                                        A later one waits for the flush and
-                                        completes normally.
-Event transfer in the first cycle       ``evt_valid`` is low for at least the
-after ``rst_n`` ends                    pipeline latency, so no transfer.
-======================================  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - APB write to ``COEF`` while the filter runs
+     - The new value is used from some bin within 8 cycles of the write's
+       execution in the core. The bins in those cycles may use the old or
+       new value of that coefficient (order free). Set ``IDLE`` first for a
+       clean change.
+   * - APB write to ``GAIN`` while bins flow
+     - Bins that reach the gain stage from the second cycle after the
+       write's execution use the new value. Earlier bins, including those
+       already in a FIFO, use the old one.
+   * - ``SNAPSHOT`` while counters count
+     - All five counters are captured at the same edge. A bin counted at
+       that edge is not in the snapshot.
+   * - APB access to ``ZONE`` against the combiner's zone read
+     - The combiner's read has priority and the APB access waits one cycle.
+       A write to the zone of a running track takes effect at the next
+       track, since the word is held for the track.
+   * - Write to ``EVT_DROPS`` in a cycle with a drop
+     - The counter becomes 1.
+   * - W1C write in a cycle that sets the bit
+     - The bit stays set.
+   * - BIST start while the function runs
+     - Refused, ``BIST_REFUSED`` set, no SRAM touched.
+   * - ``trst_n`` during a BIST run
+     - The run is aborted, rows marked empty, event queue emptied.
+   * - ``rst_n`` and ``presetn`` together, in any order or overlap
+     - Each side resets. The link flush runs after both are released, and
+       the first transfer after it completes normally.
+   * - APB transfer in the first ``pclk`` cycle after ``presetn`` ends
+     - Waits with ``pready`` low until the flush ends, then completes
+       normally.
+   * - APB transfer in the first ``pclk`` cycles after ``rst_n`` ends
+     - The ``pclk`` side sees the core in reset through its synchronizer
+       for up to three ``pclk`` cycles after ``rst_n`` rises, and a
+       transfer that starts then ends with ``pslverr`` = 1. A later one
+       waits for the flush and completes normally.
+   * - Event transfer in the first cycle after ``rst_n`` ends
+     - ``evt_valid`` is low for at least the pipeline latency, so no
+       transfer.

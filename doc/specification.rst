@@ -555,15 +555,15 @@ Timing budgets
 Setup is checked at slow 1.08 V 125 C and hold at fast 1.32 V -40 C, with 5%
 OCV derates and the uncertainties above.
 
-=================================  ====================  ===================
-interface                          budget outside        clock
-=================================  ====================  ===================
-samples ``smp*``                   3.0 ns in             ``clk``
-encoders ``enc_*``                 3.8 ns in             ``clk``
-events ``evt_data``, ``evt_valid``  4.25 ns out          ``clk``
-``evt_ready``                      4.25 ns in            ``clk``
-APB                                8 ns each way         ``pclk``
-=================================  ====================  ===================
+====================================  ====================  ===================
+interface                             budget outside        clock
+====================================  ====================  ===================
+samples ``smp*``                      3.0 ns in             ``clk``
+encoders ``enc_*``                    3.8 ns in             ``clk``
+events ``evt_data``, ``evt_valid``    4.25 ns out           ``clk``
+``evt_ready``                         4.25 ns in            ``clk``
+APB                                   8 ns each way         ``pclk``
+====================================  ====================  ===================
 
 Every partition input is captured by a flop and every output leaves a flop,
 so the top's wires get most of the period. The partition's port budgets are

@@ -35,14 +35,13 @@ Fix
 Results
 -------
 
-=====================================  =========  =========  =============  ========
-run                                    WNS slow   TNS slow   cells (buf)    area um2
-=====================================  =========  =========  =============  ========
-R03b baseline                          -9.694     -117.2     34,684 (9,369) 523,844
-multiply split after alignment,        -3.835     -43.58     35,104 (9,453) 541,780
-local PITCH (padding still on)
-all the fixes above                    +0.063     0.000      32,380 (7,347) 512,142
-=====================================  =========  =========  =============  ========
+=====================================  =========  =========  ===============  ========
+run                                    WNS slow   TNS slow   cells (buf)      area um2
+=====================================  =========  =========  ===============  ========
+R03b baseline                          -9.694     -117.2     34,684 (9,369)   523,844
+multiply split, local PITCH, padding   -3.835     -43.58     35,104 (9,453)   541,780
+all the fixes above                    +0.063     0.000      32,380 (7,347)   512,142
+=====================================  =========  =========  ===============  ========
 
 Worst paths after the fix (slow corner)::
 
