@@ -5,25 +5,27 @@ SHELL := /bin/bash
 include flow/common.mk
 include $(filter-out flow/common.mk,$(sort $(wildcard flow/*.mk)))
 
-.PHONY: all ci ci-model ci-function ci-flow ci-early ci-floorplan
+.PHONY: all ci ci-model ci-function-top ci-function-collector ci-flow ci-early ci-floorplan
 all: top-place
 
 # CI
-# The function checks and the flow run side by side (make -j2 ci). The top is
+# The function checks of both levels and the flow run side by side. The top is
 # placed only through scan stitching here, which is all that the early
 # sign-off run and the floorplan check read.
 CI_DIR = build/ci
-CI_JOBS ?= 8
+CI_JOBS ?= 5
 
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j3 ci-function-top ci-function-collector ci-flow
 	$(MAKE) --no-print-directory ci-model
 
 ci-model:
 	python3 model/gen_cases.py --check
 
-ci-function:
+ci-function-top:
 	signoff run signoff/mocoa_tae.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function/mocoa_tae
+
+ci-function-collector:
 	signoff run signoff/tae_collector.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function/tae_collector
 
 ci-flow: collector-ci ci-early ci-floorplan

@@ -157,8 +157,9 @@ Second review
        interface and the event bus, 181 nets on 124 tracks.
      - serious
      - The event bus runs down the gap east of ``u_col0``. The west column
-       is raised so that ``u_col1``'s pin group faces the strip directly, and
-       no interface runs along the channel.
+       is raised 32.34 um, not the 15 um suggested, so that 44 of
+       ``u_col1``'s 130 pins face the strip directly and the channel carries
+       the other 84 against 86 allowed.
      - channel track demand in the floorplan check
    * - R2-6
      - With no swap at a flush, the newest track streams before the older one

@@ -503,10 +503,11 @@ north SRAM row, on Metal3 and Metal5. Signals route on Metal1 to Metal5, and
 the supply grid uses Metal5 and TopMetal1.
 
 ``q`` is set by two SRAM heights, the logic band and the margins, and ``p`` by
-two SRAM widths, the gap between them and the margins. The logic band is
-sized from the synthesized cell area at 53% utilization, counting the free
-core area beside the SRAMs. The figures of each floorplan are in the run
-records.
+two SRAM widths, the gap between them, a 50 um east channel for the pin nets
+and the margins. Cell area grows about 18% from synthesis to repaired
+placement, so the logic band is sized for 45% of the synthesized cell area,
+which ends near the 53% target once placed. The figures of each floorplan are
+in the run records.
 
 Top
 ~~~
@@ -525,8 +526,13 @@ edge. Events leave on the south edge, down the gap east of ``u_col0``, so that
 no channel carries two partitions' interfaces. Encoders, APB, JTAG, test
 pins, ``clk`` and ``rst_n`` sit on the west edge.
 
-The outline is solved at RTL freeze from the synthesized areas of both
-levels, the partition's 53% and gaps at their routing minimum::
+A channel of 30 um gives 124 vertical tracks, 86 of them at the planned 70%
+use. ``u_col1``'s pin group faces the channel to ``u_col0``, so the west column
+is raised until the pins beyond those 86 face the strip directly. The rise
+also sets the margin. The gap along the column (``w_e``) is sized for the nets
+that run in it (``u_col3``'s interface, APB and collector 2's samples) at 70%
+track use. The outline is solved at RTL freeze from the synthesized areas of
+both levels, the partition's 53% and gaps at their routing minimum::
 
    W = 2 (p + margin + w_e)
    H = 3 q + 2 x 30 + 2 margin

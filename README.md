@@ -11,7 +11,7 @@ thresholds them against a 256x32 SRAM of radial-zone thresholds and queues
 64-bit defect events in a 256x64 SRAM. Control is APB on its own clock, and an
 IEEE 1149.1 TAP runs memory BIST on all 18 SRAMs.
 
-![placed top level](runs/img/top_place.png)
+![placed top level, run R05](runs/img/top_place.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -21,10 +21,30 @@ and their records are in [runs/](runs/).
 ## Status
 
 The design is not signed off. Both levels are synthesized and placed at full
-size with scan. Clock trees, routing, GDS and most sign-off checks have not
-been run yet.
+size with scan at the real clock, and the testbench passes on the RTL. Clock
+trees, routing, GDS and most sign-off checks have not been run yet.
 
-STATUS_TABLE
+Measured against the targets of the requirements. Each figure names the run
+in [runs/runs.rst](runs/runs.rst) that gave it. Placement figures are before
+the clock tree, with ideal clocks, 5% OCV and the stated uncertainty.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock | 8.503 ns, setup at slow 1.08 V 125 C | placed WNS +0.008 ns (partition), -0.185 ns (top) | R05 |
+| throughput | 1 bin per collector per cycle | 1.0000 (`FIGURE bins_per_cycle`, workload run) | bench at `f3df248` |
+| latency, sample to row write | at most 18 cycles | 13 cycles at `TAPS` = 8, held by an RTL assertion in every run | bench at `f3df248` |
+| design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 | R01 |
+| partition utilization | 53% | 53.0% placed | R05 |
+| top utilization | 52% | 49.5% placed | R05 |
+| channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18; top below the bar | `signoff/pending` |
+| setup and hold in every mode, extracted | no negative slack | not run (no clock tree or routing yet) | - |
+| static IR drop | 0.4% partition, 1.2% top at peak power | not run | - |
+| antenna, DRC with density and fill, LVS | clean, no waiver | not run | - |
+| decap, spares | every gap; 1.5% of instances, 100 um | not built yet | - |
+| memory BIST on final netlists | passes | passes on RTL only (bist and faults runs) | bench at `f3df248` |
+
+Open items with their figures stand in [signoff/pending](signoff/pending).
 
 ## Tools
 
