@@ -13,15 +13,15 @@ gds = "build/mocoa_tae/6_final.gds"
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+model = ["tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/tae_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "tb/tae_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/tae_sram_model.sv"]
 
 [[macro]]
 name = "tae_collector"

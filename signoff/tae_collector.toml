@@ -7,16 +7,16 @@ odb = "build/tae_collector/3_place.odb"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/tae_sram_model.sv"]
 
 # The top's SRAMs stand in the bench that tests the partition in place
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+model = ["tb/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/tae_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "tb/tae_sram_model.sv"]
 
 # MODES
 
