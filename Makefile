@@ -9,9 +9,9 @@ include $(filter-out flow/common.mk,$(sort $(wildcard flow/*.mk)))
 all: top-place
 
 # CI
-# The function checks of both levels and the flow run side by side. The top is
-# placed only through scan stitching here, which is all that the early
-# sign-off run and the floorplan check read.
+# The function checks of both levels and the flow run side by side. The
+# floorplan check reads the top after detailed placement, because global
+# placement still leaves cells over the notch's placement blockage.
 CI_DIR = build/ci
 CI_JOBS ?= 5
 
@@ -34,5 +34,5 @@ ci-early: $(COLLECTOR_DIR)/3_2_scan_stitch.odb $(TOP_DIR)/3_2_scan_stitch.odb
 	signoff run signoff/tae_collector.toml --early $(COLLECTOR_DIR)/3_2_scan_stitch.odb --out $(CI_DIR)/early/tae_collector
 	signoff run signoff/mocoa_tae.toml --early $(TOP_DIR)/3_2_scan_stitch.odb --out $(CI_DIR)/early/mocoa_tae
 
-ci-floorplan: $(TOP_DIR)/3_2_scan_stitch.odb $(COLLECTOR_PLACED)
+ci-floorplan: $(TOP_DIR)/3_4_detail_place.odb $(COLLECTOR_PLACED)
 	TOP_ODB=$< COLLECTOR_ODB=$(COLLECTOR_PLACED) $(CHECK_ENV) $(TOP_OPENROAD) scripts/check_floorplan.tcl
