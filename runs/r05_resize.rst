@@ -53,3 +53,22 @@ tae_collector R05  +0.008    0.000     53.0%      1632.96 x 635.04
 mocoa_tae R04      +0.063    0.000     -          3489.60 x 1920.24
 mocoa_tae R05      -0.185    -0.478    -          3489.60 x 2033.64
 =================  ========  ========  =========  ===========
+
+Trial global route of the partition
+-----------------------------------
+
+A global route of the placed partition (Metal1 to Metal5, adjustments 0.65 on
+Metal1 and Metal2, 0.5 on Metal3, 0.15 above), run by hand and not part of the
+flow yet, overflows::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal1            9651          2485           25.75%             2 /  0 / 405
+   Metal2           36117         17746           49.13%             0 /  2 / 495
+   Metal3           66016         39887           60.42%             2 /  0 / 133
+   Metal4           88928         16756           18.84%             0 /  3 / 170
+   Metal5          109107         45785           41.96%             5 /  0 / 37
+   Total           309819        122659           39.59%             9 /  5 / 1240
+
+Nearly all of it lies within x = 1,200 to 1,600 um and y = 400 to 600 um,
+where the 130 pin nets leave the northeast corner and turn into the logic
+band beside the north SRAM row. Routing is the next work.

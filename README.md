@@ -61,6 +61,8 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 | `make collector-place` | partition from RTL to a placed database with scan |
 | `make collector-abstract` | the partition's LEF and Liberty views for the top |
 | `make top-place` | top level from RTL to a placed database with scan |
-| `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
+| `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
+| `make check-floorplan-fault`, `make collector-ci-faults` | show those checks failing on planted faults |
+| `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` (`--check` compares them) |
 
 `.ci/run` installs what the checks need and calls `make ci`.
