@@ -34,3 +34,22 @@ The partition's clock stage must take the SRAM clock pins off the macro tree
 and hang them on the register tree early, as the closing notes of the
 sign-off tool describe, then repair setup and hold on the propagated clocks.
 ``scan_en`` needs its own buffered tree to the clock gates' test pins.
+
+Second trial: SRAM clocks on buffers of their own
+-------------------------------------------------
+
+The SRAMs' ``A_CLK`` and ``A_BIST_CLK`` pins were taken off the clock net
+before the tree and joined afterwards to one ``sg13g2_buf_16`` each on the
+root net, beside each SRAM's pin edge. The SRAM clock then arrives at
+0.33 ns, and the read path into the word registers has slack again::
+
+   0.33         network latency u_track_merge.g_sram[3].u_sram.u_macro/A_CLK
+           2.28 network latency u_track_merge.g_sram[3].g_lane[3].word_lane[7]$_DFF_PN0_/CLK
+   6.78    7.72 ^ u_track_merge.g_sram[0].u_sram.u_macro/A_DOUT[52]
+           1.82   slack (MET)
+
+But the word registers behind their lane clock gates now arrive 2.28 ns
+late, so the skew is 1.95 ns, and the paths into the SRAMs' inputs lose what
+the read path gained. Worst setup stays -1.39 ns and hold is -0.36 ns before
+any repair. The gated branches must be balanced against the free ones before
+the SRAM clock offset is chosen, which is the first task of the clock stage.
