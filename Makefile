@@ -17,7 +17,7 @@ CI_JOBS ?= 5
 
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function-top ci-function-collector ci-flow
-	$(MAKE) --no-print-directory ci-model
+	$(MAKE) --no-print-directory ci-model check-xreset
 
 ci-model:
 	python3 model/gen_cases.py --check

@@ -406,7 +406,9 @@ while ``evt_valid`` is high and ``evt_ready`` is low.
 Idle, snapshot and registers
 ----------------------------
 
-``CTRL.IDLE`` (set after reset) stops the tracker's crossings. Events already
+``CTRL.IDLE`` (set after reset) stops the tracker's crossings. The threshold
+SRAM is not cleared at reset, so software writes every ``ZONE`` word that its
+tracks use before it clears ``IDLE``. Events already
 queued are still offered. ``STATUS.IDLE_READY`` is high when ``IDLE`` is set,
 no crossing has been emitted for 32 cycles, the combiner is empty and the
 event queue is empty with ``evt_valid`` low. Clearing ``IDLE`` makes the next
