@@ -20,4 +20,5 @@ R05    5b3d4ef   mocoa_tae        placed        -0.185     -0.478     -0.335    
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
 ``r02_collector_place.rst``, ``r03_top_place.rst``, ``r04_top_timing.rst``,
-``r05_resize.rst``, ``r06_function.rst``, ``r07_collector_cts_trial.rst``.
+``r05_resize.rst``, ``r06_function.rst``, ``r07_collector_cts_trial.rst``,
+``r08_scan.rst``.

@@ -18,7 +18,7 @@ buffer_ports -inputs -outputs
 # they came in 0.3 to 0.6 ns late.
 set block [ord::get_db_block]
 set scan_enable_port [$block findBTerm scan_en]
-set scan_enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_en_partitions]
+set scan_enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_en_partition_buffer]
 set scan_enable_net [odb::dbNet_create $block scan_en_partitions]
 [$scan_enable_buffer findITerm A] connect [$scan_enable_port getNet]
 [$scan_enable_buffer findITerm X] connect $scan_enable_net

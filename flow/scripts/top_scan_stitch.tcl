@@ -80,6 +80,42 @@ if {[llength $ordered] != $flop_count} {
 set chains $::env(TOP_CHAINS)
 set segments {}
 set start 0
+# DEAD DRIVERS
+# The net that the RTL gave an output port keeps its driver once the port moves
+# to the chain's last register. Placement buffered that net, and the partition
+# pin at its start now feeds the chain, so the buffers and ties left on it are
+# removed back to the first cell that still drives something else.
+proc remove_dead_driver {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            return
+        }
+        set next "NULL"
+        if {$driver ne ""} {
+            set master [[$driver getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && $master ni {sg13g2_tielo sg13g2_tiehi}} {
+                return
+            }
+            set input [$driver findITerm A]
+            if {$input ne "NULL"} {
+                set next [$input getNet]
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
     set size [expr {$flop_count / $chains + ($chain < $flop_count % $chains)}]
     lappend segments [lrange $ordered $start [expr {$start + $size - 1}]]
@@ -204,15 +240,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set old [$port getNet]
     $port disconnect
     $port connect $net
-    foreach iterm [$old getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi} && [llength [$old getITerms]] == 1} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-        odb::dbNet_destroy $old
-    }
+    remove_dead_driver $old
     puts $report [format "chain %d  scan_in\[%d\] -> u_col%d/scan_in\[%d\] .. scan_out\[%d\] -> %4d top registers, %d domain(s) -> scan_out\[%d\]" \
         $chain $chain [expr {$chain / 2}] $lane $lane [llength $segment] $domains $chain]
 }
