@@ -43,6 +43,8 @@ the clock tree, with ideal clocks, 5% OCV and the stated uncertainty.
 | antenna, DRC with density and fill, LVS | clean, no waiver | not run | - |
 | decap, spares | every gap; 1.5% of instances, 100 um | not built yet | - |
 | memory BIST on final netlists | passes | passes on RTL only (bist and faults runs) | bench at `f3df248` |
+| scan shift through every chain | passes | 2 partition and 8 top chains pass on the placed netlists | R08 |
+| no control output unknown after reset | four-state simulation | passes (`make check-xreset`) | `3217f75` |
 
 Open items with their figures stand in [signoff/pending](signoff/pending).
 
@@ -57,12 +59,13 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model vectors, testbench and mutants at both levels, the partition flow through global placement with its checks, `signoff run --early` on both levels, and the floorplan check |
+| `make ci` | the test command: model vectors, testbench and mutants at both levels, the partition flow through global placement with its checks, `signoff run --early` on both levels, the floorplan check and the four-state reset check |
 | `make collector-place` | partition from RTL to a placed database with scan |
 | `make collector-abstract` | the partition's LEF and Liberty views for the top |
 | `make top-place` | top level from RTL to a placed database with scan |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
-| `make check-floorplan-fault`, `make collector-ci-faults` | show those checks failing on planted faults |
+| `make check-scan`, `make check-xreset` | scan shift through every chain; four-state reset simulation |
+| `make check-floorplan-fault`, `make collector-ci-faults`, `make check-scan-fault`, `make check-xreset-fault` | show those checks failing on planted faults |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` (`--check` compares them) |
 
 `.ci/run` installs what the checks need and calls `make ci`.
