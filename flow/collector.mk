@@ -55,7 +55,7 @@ COLLECTOR_CTS = CTS_DIAMETER=40 CTS_DISTANCE=150 SETUP_MARGIN=0.1 HOLD_MARGIN=0.
 # Global-route capacity kept back on each layer, as a fraction. The wider slew
 # margin keeps the SRAM data inputs, each a 784 um net to four pins, under
 # their 0.6 ns limit once routed.
-COLLECTOR_GRT = GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_ADJUST_UPPER=0.15 GRT_OVERFLOW_LIMIT=20 SETUP_MARGIN=0.1 HOLD_MARGIN=0.05 \
+COLLECTOR_GRT = GRT_MACRO_EXTENSION=2 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_ADJUST_UPPER=0.15 GRT_OVERFLOW_LIMIT=20 SETUP_MARGIN=0.1 HOLD_MARGIN=0.05 \
 	SLEW_MARGIN=40 CAP_MARGIN=20
 
 .PHONY: collector-synth collector-floorplan collector-place collector-route collector-gds collector-abstract collector-handoff \
@@ -64,8 +64,9 @@ COLLECTOR_GRT = GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_ADJUST_UPPER=0.15 GRT_OV
 # ECO
 # Repair on the routed partition with extracted parasitics at sign-off's RC
 # scaling, then the repaired netlist is routed again. Rerouting cost 0.25 ns
-# of the slack that repair reached, which the setup margin allows for.
-COLLECTOR_ECO = SETUP_MARGIN=0.25 HOLD_MARGIN=0.02 SLEW_MARGIN=10 CAP_MARGIN=10 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 \
+# of the slack that repair reached, which the setup margin allows for. At a
+# capacitance margin of 10% one rerouted net drove 308 fF against 300 fF.
+COLLECTOR_ECO = SETUP_MARGIN=0.25 HOLD_MARGIN=0.02 SLEW_MARGIN=10 CAP_MARGIN=20 GRT_MACRO_EXTENSION=2 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 \
 	GRT_ADJUST_UPPER=0.15
 
 # SYNTHESIS
@@ -108,6 +109,7 @@ collector_4_1_cts = cts 3_3_repair $(COLLECTOR_CTS)
 collector_5_1_grt = grt 4_1_cts $(COLLECTOR_GRT)
 collector_5_2_drt = drt 5_1_grt
 collector_3_1_global_place_files = $(COLLECTOR_SCRIPTS)/spares.tcl
+collector_5_1_grt_files = $(COLLECTOR_SCRIPTS)/port_diodes.tcl
 collector_5_2_drt_files = $(COLLECTOR_SCRIPTS)/decap.tcl
 collector_5_3_eco = eco 5_2_drt $(COLLECTOR_ECO)
 collector_5_4_drt = drt 5_3_eco

@@ -1,5 +1,5 @@
 # TOP LEVEL
-TOP_DIR = build/mocoa_tae
+TOP_DIR ?= build/mocoa_tae
 TOP_CONFIG = flow/top/config.mk
 TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/mocoa_tae.json'))['files']))")
 TOP_SDC = flow/sdc/mocoa_tae.sdc
@@ -37,8 +37,9 @@ export TOP_PLACE_UTIL = 0.60
 # KEEP-OUTS
 # soft: soft blockages in the channels only. hard: no cells in the channels or
 # the margins around the column, except within TOP_MOUTH um of the west-edge
-# pin groups.
-export TOP_KEEPOUT = soft
+# pin groups. place: as hard for global placement, then soft, so that repair
+# and the clock tree can buffer along the channels.
+export TOP_KEEPOUT ?= place
 export TOP_MOUTH = 60.0
 
 # POWER GRID
@@ -47,7 +48,9 @@ export TOP_SUPPLY_TAPS = 5
 export TOP_TAP_KEEPOUT = 200.0
 
 # PLACEMENT
-export TOP_PLACE_DENSITY = 0.85
+# Target density, and 1 for timing-driven global placement.
+export TOP_PLACE_DENSITY ?= 0.60
+export TOP_PLACE_TIMING ?= 0
 
 # REPAIR
 # Setup margin (ns), slew and capacitance margins (%).
@@ -63,12 +66,14 @@ export TOP_CTS_DISTANCE = 400
 export TOP_HOLD_MARGIN = 0.1
 
 # ROUTING
-# Global-route capacity kept back on each layer, as a fraction.
-TOP_GRT = GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_ADJUST_UPPER=0.15 GRT_OVERFLOW_LIMIT=20 SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 \
+# Global-route capacity kept back on each layer, as a fraction. The first
+# routed top left about 120 gcells over capacity at the mouths of the lower
+# channel, and the detailed router is let loose on up to 200.
+TOP_GRT = GRT_MACRO_EXTENSION=0 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_ADJUST_UPPER=0.15 GRT_OVERFLOW_LIMIT=200 SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 \
 	SLEW_MARGIN=20 CAP_MARGIN=20
 
 # ECO
-TOP_ECO = SETUP_MARGIN=0.05 HOLD_MARGIN=0.02 SLEW_MARGIN=10 CAP_MARGIN=10 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 \
+TOP_ECO = SETUP_MARGIN=0.05 HOLD_MARGIN=0.02 SLEW_MARGIN=10 CAP_MARGIN=10 GRT_MACRO_EXTENSION=0 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 \
 	GRT_ADJUST_UPPER=0.15
 
 # SCAN
@@ -128,13 +133,14 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 5_4_drt_before = 5_3_eco
 6_final_before = 5_4_drt
 3_1_global_place_files = $(TOP_SCRIPTS)/spares.tcl
+5_1_grt_files = $(TOP_SCRIPTS)/port_diodes.tcl
 5_2_drt_files = $(TOP_SCRIPTS)/decap.tcl
 5_4_drt_files = $(TOP_SCRIPTS)/decap.tcl
 2_1_floorplan_settings = $(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_TRACK_USE) $(TOP_UTILIZATION_TARGET) $(TOP_SRAMS) \
 	$(TOP_KEEPOUT) $(TOP_GROWTH) $(TOP_PLACE_UTIL)
 2_2_macros_settings = $(TOP_CHANNEL) $(TOP_KEEPOUT) $(TOP_MOUTH)
 2_5_pdn_settings = $(TOP_SUPPLY_TAPS) $(TOP_TAP_KEEPOUT)
-3_1_global_place_settings = $(TOP_PLACE_DENSITY)
+3_1_global_place_settings = $(TOP_PLACE_DENSITY) $(TOP_PLACE_TIMING) $(TOP_KEEPOUT)
 3_2_scan_stitch_settings = $(TOP_CHAINS) $(TOP_LOCKUP_CELL)
 3_3_repair_settings = $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_CAP_MARGIN)
 4_1_cts_settings = $(TOP_CTS_DIAMETER) $(TOP_CTS_DISTANCE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
@@ -145,7 +151,8 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 
 # The routing stages share the partition's scripts, which load the top
 # through FLOW_LOAD.
-TOP_ROUTE_ENV = FLOW_LOAD=$(TOP_SCRIPTS)/top_load.tcl FLOW_PLATFORM=$(TOP_PLATFORM) FLOW_REPORT=$(TOP_DIR)/reports/$(1).rpt
+TOP_ROUTE_ENV = FLOW_LOAD=$(TOP_SCRIPTS)/top_load.tcl FLOW_PLATFORM=$(TOP_PLATFORM) FLOW_REPORT=$(TOP_DIR)/reports/$(1).rpt \
+	FLOW_MAX_DISPLACEMENT=1000
 
 define top_stage
 $(TOP_DIR)/$(1).sum: FORCE $(TOP_DIR)/$($(1)_before).odb

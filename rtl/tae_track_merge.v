@@ -294,17 +294,27 @@ module tae_track_merge #(
             end
 
             // Assertions
+            // They start at the first reset, because a gate-level run begins
+            // with random register contents.
+`ifndef SYNTHESIS
+            reg checks_armed = 1'b0;
+
+            always @(negedge rst_n) begin
+                checks_armed <= 1'b1;
+            end
+
             always @(posedge clk) begin
-                if (sram_wen) begin
+                if (checks_armed && sram_wen) begin
                     assert (token_valid[LATENCY-5]
                             && sram_addr == token_written_bin[11:3]
                             && token_written_bin[2] == BANK
                             && sram_lane == (4'b0001 << token_written_bin[1:0]))
                     else $error("SRAM %0d row write at %0t has no sample %0d cycles before", sram, $time, LATENCY);
                 end
-                assert (!(sram_ren && sram_wen))
+                assert (!checks_armed || !(sram_ren && sram_wen))
                 else $error("SRAM %0d read and write in one cycle at %0t", sram, $time);
             end
+`endif
         end
     endgenerate
 

@@ -24,13 +24,20 @@ R09b   1d64047   tae_collector    routed        -0.783     -29.9      +0.093    
 R09c   d7733a2   tae_collector    ECO           -0.185     -0.66      +0.083     2         2    0.235
 R09d   59980fe   tae_collector    ECO           +0.093     0.000      +0.099     4         2    0.236
 R10    41ab1a3   mocoa_tae        tree          -0.681     -3.01      +0.099     71,739    -    -
+R11    this      mocoa_tae        tree          -0.999     -4.77      +0.101     118       -    -
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
 ``r02_collector_place.rst``, ``r03_top_place.rst``, ``r04_top_timing.rst``,
 ``r05_resize.rst``, ``r06_function.rst``, ``r07_collector_cts_trial.rst``,
-``r08_scan.rst``, ``r09_collector_route.rst``, ``r10_top_route_trials.rst``.
+``r08_scan.rst``, ``r09_collector_route.rst``, ``r10_top_route_trials.rst``,
+``r11_top_global_route.rst``.
 
 RTL freeze is declared on the RTL of commit ``49c54e3``, which R09 and R10
 were built from. A later RTL change needs a reason from a report, a review or
-a failing test.
+a failing test. Since then the latency assertions of ``tae_track_merge`` wait
+for the first reset, because the top's gate-level runs start with random
+register contents and stopped on them at 3 ns. The change is inside
+``ifndef SYNTHESIS``, but the shifted source lines changed synthesis
+(12,656 cells against 12,592), so the partition was rebuilt in full. Its
+sign-off figures for that build are not recorded yet.

@@ -10,6 +10,13 @@ synth = "build/mocoa_tae/1_synth.v"
 odb = "build/mocoa_tae/6_final.odb"
 gds = "build/mocoa_tae/6_final.gds"
 
+# POWER
+# The chip grid feeds the top only at the TopMetal2 pins that top_pdn.tcl
+# places, three on the west edge and two on the south edge for each rail.
+[power]
+sources.VDD = [["TopMetal2", 10.0, 350.2], ["TopMetal2", 10.0, 955.0], ["TopMetal2", 10.0, 1635.4], ["TopMetal2", 863.7, 47.8], ["TopMetal2", 2556.42, 47.8]]
+sources.VSS = [["TopMetal2", 10.0, 312.4], ["TopMetal2", 10.0, 992.8], ["TopMetal2", 10.0, 1673.2], ["TopMetal2", 863.7, 10.0], ["TopMetal2", 2556.42, 10.0]]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -27,7 +27,14 @@ report_worst_slack -min
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-detailed_placement
+
+# Repair at the top can put a buffer over a partition, far from any row, so
+# the top sets FLOW_MAX_DISPLACEMENT (um).
+if {[info exists ::env(FLOW_MAX_DISPLACEMENT)]} {
+    detailed_placement -max_displacement [list $::env(FLOW_MAX_DISPLACEMENT) $::env(FLOW_MAX_DISPLACEMENT)]
+} else {
+    detailed_placement
+}
 global_connect
 
 # ROUTES
@@ -42,7 +49,7 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_M3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
-set_macro_extension 2
+set_macro_extension $::env(GRT_MACRO_EXTENSION)
 global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_REPORT).congestion -verbose \
     -allow_congestion
 

@@ -11,10 +11,13 @@ set block [ord::get_db_block]
 # Metal1 carries the cell pins and rails. Metal2 is crowded by pin access and
 # is kept lighter in the global route, which shortens detailed routing.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source flow/scripts/port_diodes.tcl
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_M3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
-set_macro_extension 2
+# Blockages grow by GRT_MACRO_EXTENSION gcells round each macro. At the top
+# that must stay 0, or the 30 um channels lose all their capacity.
+set_macro_extension $::env(GRT_MACRO_EXTENSION)
 global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_REPORT).congestion -verbose \
     -allow_congestion
 
@@ -25,7 +28,14 @@ report_worst_slack -min
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-detailed_placement
+
+# Repair at the top can put a buffer over a partition, far from any row, so
+# the top sets FLOW_MAX_DISPLACEMENT (um).
+if {[info exists ::env(FLOW_MAX_DISPLACEMENT)]} {
+    detailed_placement -max_displacement [list $::env(FLOW_MAX_DISPLACEMENT) $::env(FLOW_MAX_DISPLACEMENT)]
+} else {
+    detailed_placement
+}
 
 # SECOND GLOBAL ROUTE
 # The incremental route after repair gave up on congestion that a full route

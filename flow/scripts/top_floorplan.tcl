@@ -94,7 +94,7 @@ if {$filled_gap > $gap} {
 # regions to no more than TOP_PLACE_UTIL. With a the strip's height, b the
 # gap's height along the notch and c u_col0's top, the placeable area is
 #   w_e (2a + b + 2c) + (p + margin) a + (margin - channel) c - SRAMs
-if {$::env(TOP_KEEPOUT) eq "hard"} {
+if {$::env(TOP_KEEPOUT) in {hard place}} {
     set sram_area [expr {$macro_area - 4.0 * $p * $q}]
     set u0_top [expr {$margin - $rise + $q}]
     set a [expr {$half_height - $u0_top}]

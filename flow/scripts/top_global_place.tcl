@@ -1,19 +1,34 @@
 source flow/scripts/top_load.tcl
 
 # GLOBAL PLACEMENT
-# Timing-driven. The channels' soft blockages keep logic off the partitions'
-# interfaces. The top's cells fill about 60% of the free area. Padded, they
-# filled three quarters, and the placer spread every unit thinly over the
-# margins too. They go unpadded, at a density that keeps each unit together
-# and leaves the far margins empty.
+# With hard keep-outs, placement stalled at an overflow of 0.75 with timing
+# weights, and TOP_PLACE_TIMING can turn them off.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5
 
 # Synthesis buffers go before placement. Repair buffers what the layout needs.
 remove_buffers
-global_placement -density $::env(TOP_PLACE_DENSITY) -timing_driven
+set place_args {}
+if {$::env(TOP_PLACE_TIMING)} {
+    lappend place_args -timing_driven
+}
+global_placement -density $::env(TOP_PLACE_DENSITY) {*}$place_args
 
 # SPARES
 source flow/scripts/spares.tcl
+
+# KEEP-OUTS AFTER PLACEMENT
+# With TOP_KEEPOUT place, the keep-outs turn soft, so that later buffers can
+# stand in the channels and margins. The notch and the rows above the SRAMs
+# stay closed.
+if {$::env(TOP_KEEPOUT) eq "place"} {
+    set block [ord::get_db_block]
+    set middle [expr {[[$block getDieArea] yMax] / 2}]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box yMin] >= $middle || [$box yMax] == $middle} continue
+        $blockage setSoft
+    }
+}
 
 write_db $::env(TOP_OUT)

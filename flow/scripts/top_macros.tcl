@@ -47,6 +47,7 @@ dict set edges u_col0 [place_partition [dict get $placed u_col0] [expr {[lindex 
 # between them is wider than the TopMetal1 strap pitch (75.6 um), so that the
 # rails in it always meet a strap.
 set sram_x [expr {$half_width + 150.0}]
+set sram_west $sram_x
 foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
@@ -54,7 +55,9 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
         set sram_y [expr {floor(($half_height - 7.56 - $sram_height) / 3.78) * 3.78}]
         place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0
         $inst setPlacementStatus FIRM
-        set sram_x [expr {$sram_x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + 80.0}]
+        set sram_east [expr {$sram_x + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+        set sram_top [expr {$sram_y + $sram_height}]
+        set sram_x [expr {$sram_east + 80.0}]
     }
 }
 
@@ -74,6 +77,7 @@ set keepouts [list \
     [list 0 $first_top $column_right $second_bottom] \
     [list 0 $second_top $column_right $third_bottom]]
 if {$::env(TOP_KEEPOUT) eq "soft"} {
+    create_blockage -region [list $sram_west $sram_top $sram_east $half_height]
     foreach region $keepouts {
         create_blockage -region $region -soft
     }
@@ -92,6 +96,9 @@ if {$::env(TOP_KEEPOUT) eq "soft"} {
         [list $margin 0 $column_right $first_bottom] \
         [list $south_left 0 [expr {2 * $half_width}] $south_bottom] \
         [list $margin $third_top $column_right $top_edge]]
+    # The rows between the SRAMs' north edges and the notch would join cells
+    # to the strip only across the SRAMs.
+    lappend hard [list $sram_west $sram_top $sram_east $half_height]
     foreach region $hard {
         lassign $region x0 y0 x1 y1
         if {$x1 > $x0 && $y1 > $y0} {

@@ -29,11 +29,13 @@ R10), so it is not routed and has no GDS, and sign-off of the top has not
 been run beyond its function checks. The open items stand with their figures
 in [signoff/pending](signoff/pending).
 
-RTL freeze: the RTL of commit `49c54e3` is frozen, and it is unchanged in
-this tree. A later RTL change needs a reason from a report, a review or a
-failing test. The outline solved at freeze is 3549.12 x 1988.28 um, with the
+RTL freeze: the RTL of commit `49c54e3` is frozen. Since then only the
+partition's latency assertions changed, to wait for the first reset, because
+the top's gate-level runs stopped on them (runs.rst). A later RTL change needs
+a reason from a report, a review or a failing test. The outline solved at freeze is 3549.12 x 1988.28 um, with the
 partition at 1662.72 x 619.92 um; its derivation is in the specification
-(Floorplan, Outline at RTL freeze). It does not route, as R10 shows.
+(Floorplan, Outline at RTL freeze). It does not route, as R10 shows, and
+the top now places in keep-outs at W = 3748.80 um (R11).
 
 Measured against the targets of the requirements. Each figure names the run
 in [runs/runs.rst](runs/runs.rst) that gave it.
