@@ -24,7 +24,7 @@ R09b   1d64047   tae_collector    routed        -0.783     -29.9      +0.093    
 R09c   d7733a2   tae_collector    ECO           -0.185     -0.66      +0.083     2         2    0.235
 R09d   59980fe   tae_collector    ECO           +0.093     0.000      +0.099     4         2    0.236
 R10    41ab1a3   mocoa_tae        tree          -0.681     -3.01      +0.099     71,739    -    -
-R11    this      mocoa_tae        tree          -0.999     -4.77      +0.101     118       -    -
+R11    e3b80c5   mocoa_tae        tree          -0.999     -4.77      +0.101     118       -    -
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
