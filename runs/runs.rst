@@ -25,6 +25,7 @@ R09c   d7733a2   tae_collector    ECO           -0.185     -0.66      +0.083    
 R09d   59980fe   tae_collector    ECO           +0.093     0.000      +0.099     4         2    0.236
 R10    41ab1a3   mocoa_tae        tree          -0.681     -3.01      +0.099     71,739    -    -
 R11    e3b80c5   mocoa_tae        tree          -0.999     -4.77      +0.101     118       -    -
+R12    e3b80c5   tae_collector    ECO           -0.052     -0.105     +0.102     1         2    0.236
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -39,5 +40,9 @@ a failing test. Since then the latency assertions of ``tae_track_merge`` wait
 for the first reset, because the top's gate-level runs start with random
 register contents and stopped on them at 3 ns. The change is inside
 ``ifndef SYNTHESIS``, but the shifted source lines changed synthesis
-(12,656 cells against 12,592), so the partition was rebuilt in full. Its
-sign-off figures for that build are not recorded yet.
+(12,656 cells against 12,592), so the partition was rebuilt in full (R12,
+8 threads, with the boundary diodes and a 20% capacitance margin in the ECO).
+Its ``signoff run`` passed 24 checks. It failed setup by 0.052 ns on three
+endpoints, one antenna net (``ang_weight[1]``, ratio 224.50) and global
+Metal2 and Metal3 density. The 308 fF load and R09's antenna net are gone.
+R12 is not recorded in ``signoff.csv``, which keeps R09d.
