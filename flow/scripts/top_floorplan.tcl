@@ -48,7 +48,7 @@ puts $report "margin                   [format %.2f $margin] um"
 # GAP ALONG THE COLUMN
 # u_col3's interface, the west-edge ports of the upper channel and collector 2's
 # samples run down the gap between the column and the notch to the strip.
-set upper_ports [llength [group_ports $block [lindex [dict get $port_groups $upper_channel] 1]]]
+set upper_ports [llength [group_ports $block [channel_patterns $port_groups $upper_channel]]]
 set sample2_ports [llength [group_ports $block {smp2_*}]]
 set gap_nets [expr {$collector_nets + $upper_ports + $sample2_ports}]
 set gap [expr {ceil($gap_nets / $use / 2.0) * 0.48}]

@@ -56,11 +56,11 @@ proc pin_centre {inst} {
 
 # WEST EDGE
 # Each channel of the west column takes one group at its mouth.
-set lower [group_ports $block [lindex [dict get $port_groups $lower_channel] 1]]
+set lower [group_ports $block [channel_patterns $port_groups $lower_channel]]
 set lower_middle [expr {([lindex [dict get $edges u_col1] 3] + [lindex [dict get $edges u_col2] 1]) / 2.0}]
 place_group $lower west 0.0 [expr {$lower_middle - [group_span $lower west] / 2.0}]
 
-set upper [group_ports $block [lindex [dict get $port_groups $upper_channel] 1]]
+set upper [group_ports $block [channel_patterns $port_groups $upper_channel]]
 set upper_middle [expr {([lindex [dict get $edges u_col2] 3] + [lindex [dict get $edges u_col3] 1]) / 2.0}]
 place_group $upper west 0.0 [expr {$upper_middle - [group_span $upper west] / 2.0}]
 

@@ -87,6 +87,13 @@ if {$sdc_mode eq "flow"} {
     # case analysis. The flow leaves its reset-bypass paths untimed rather than
     # repair paths that never switch.
     set_false_path -from [get_ports test_mode]
+
+    # scan_en toggles only under the tester's 40 ns clocks, and every sign-off
+    # mode holds it by case analysis. Timed at the 8.503 ns period, its fanout
+    # to every scan flop led each flow report and took the repair's effort, so
+    # the flow drops its setup paths. Its hold paths and the shift paths from
+    # Q to SI stay timed.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # RESETS
