@@ -532,8 +532,8 @@ edge. Events leave on the south edge, down the gap east of ``u_col0``, so that
 no channel carries two partitions' interfaces. Encoders, APB, JTAG, test
 pins, ``clk`` and ``rst_n`` sit on the west edge. The lower channel of the
 column opens into the strip and takes the encoders, ``clk`` and ``rst_n``,
-which have the tight budgets. The upper channel joins the gap along the column
-and takes APB, JTAG and the test pins. With JTAG and test in the lower
+which have the tight budgets, and JTAG. The upper channel joins the gap along
+the column and takes APB and the test pins. With the test pins in the lower
 channel, global routing overflowed at its mouths, where the pin groups of
 ``u_col1`` and ``u_col2`` also meet it (run R11).
 
@@ -541,8 +541,8 @@ A channel of 30 um gives 124 vertical tracks, 86 of them at the planned 70%
 use. ``u_col1``'s pin group faces the channel to ``u_col0``, so the west column
 is raised until the pins beyond those 86 face the strip directly. The rise
 also sets the margin. The gap along the column (``w_e``) is sized for the nets
-that run in it (``u_col3``'s interface, APB, JTAG and test, and collector 2's
-samples) at 70% track use. The outline is solved at RTL freeze from the synthesized areas of
+that run in it (``u_col3``'s interface, APB and test, and collector 2's samples)
+at 70% track use. The outline is solved at RTL freeze from the synthesized areas of
 both levels, the partition's 53% and gaps at their routing minimum::
 
    W = 2 (p + margin + w_e)

@@ -131,7 +131,10 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 5_2_drt_before = 5_1_grt
 5_3_eco_before = 5_2_drt
 5_4_drt_before = 5_3_eco
-6_final_before = 5_4_drt
+# TOP_FINAL_FROM=5_2_drt finishes the first detailed route without the ECO
+# and its second route, for a quicker sign-off of the routed top.
+TOP_FINAL_FROM ?= 5_4_drt
+6_final_before = $(TOP_FINAL_FROM)
 3_1_global_place_files = $(TOP_SCRIPTS)/spares.tcl
 5_1_grt_files = $(TOP_SCRIPTS)/port_diodes.tcl
 5_2_drt_files = $(TOP_SCRIPTS)/decap.tcl
