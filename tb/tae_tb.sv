@@ -664,6 +664,12 @@ module tae_tb;
   task automatic power_on_reset();
     port_word = '0;
     evt_ready = 1'b1;
+
+    // The clocks run with the resets high first, so that every reset
+    // synchronizer holds 1 and its output falls with the reset. In a two-state
+    // gate-level run, a register whose reset net starts low sees no falling
+    // edge, and one behind a clock gate keeps its random start value.
+    repeat (4) @(posedge pclk);
     #1.0;
     rst_n = 1'b0;
     presetn = 1'b0;
