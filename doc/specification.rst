@@ -570,7 +570,10 @@ round the column, and global routing overflowed by 71,739 (run R10). Kept
 out of those, the cells must fit the strip and the gaps at 60% after the
 growth of 1.3 seen on the partition, which needs a gap of 179.04 um
 (W = 3748.80 um) and leaves 35.8% of the whole free area used. Neither
-outline reaches 52% and routes, so the top's utilization stays open.
+outline reaches 52% and routes, so the top's utilization stays open. Since
+the test pins moved to the upper channel, the gap carries 248 nets and its
+routing minimum is 85.44 um (run R13), so the placeable gap of 179.04 um
+still binds.
 
 Power
 -----

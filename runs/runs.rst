@@ -26,13 +26,15 @@ R09d   59980fe   tae_collector    ECO           +0.093     0.000      +0.099    
 R10    41ab1a3   mocoa_tae        tree          -0.681     -3.01      +0.099     71,739    -    -
 R11    e3b80c5   mocoa_tae        tree          -0.999     -4.77      +0.101     118       -    -
 R12    e3b80c5   tae_collector    ECO           -0.052     -0.105     +0.102     1         2    0.236
+R13    480eddd   tae_collector    ECO           -0.028     -0.028     +0.100     1         2    0.236
+R13    036cd7b   mocoa_tae        global route  -1.009     -126.6     -0.173     101       -    -
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
 ``r02_collector_place.rst``, ``r03_top_place.rst``, ``r04_top_timing.rst``,
 ``r05_resize.rst``, ``r06_function.rst``, ``r07_collector_cts_trial.rst``,
 ``r08_scan.rst``, ``r09_collector_route.rst``, ``r10_top_route_trials.rst``,
-``r11_top_global_route.rst``.
+``r11_top_global_route.rst``, ``r13_rebuild_top_route.rst``.
 
 RTL freeze is declared on the RTL of commit ``49c54e3``, which R09 and R10
 were built from. A later RTL change needs a reason from a report, a review or
@@ -45,4 +47,7 @@ register contents and stopped on them at 3 ns. The change is inside
 Its ``signoff run`` passed 24 checks. It failed setup by 0.052 ns on three
 endpoints, one antenna net (``ang_weight[1]``, ratio 224.50) and global
 Metal2 and Metal3 density. The 308 fF load and R09's antenna net are gone.
-R12 is not recorded in ``signoff.csv``, which keeps R09d.
+R12 is not recorded in ``signoff.csv``, which keeps R09d. R13 rebuilt both
+levels from the committed files, with the partition ECO's setup margin at
+0.35 ns and the top's test ports in the upper channel. Its top row is flow
+timing at global route, since the top has no sign-off yet.

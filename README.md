@@ -22,12 +22,13 @@ and their records are in [runs/](runs/).
 
 The design is not signed off. The partition `tae_collector` is routed to a
 filled GDS with its hand-off views, and `signoff run` has been run on it in
-full, in every mode and at every corner: it meets timing and fails only on
-one antenna net, one capacitance limit and global metal density. The top `mocoa_tae` is built through
-its clock tree, but its global route overflows at the current outline (run
-R10), so it is not routed and has no GDS, and sign-off of the top has not
-been run beyond its function checks. The open items stand with their figures
-in [signoff/pending](signoff/pending).
+full, in every mode and at every corner (run R13). It fails setup by
+0.028 ns on one endpoint, one antenna net and global metal density. The top
+`mocoa_tae` is built through global routing on those views, with 101 gcells
+over capacity, and its detailed route is the top's slowest stage (R13). The
+top has no finished route, GDS or sign-off beyond its function checks yet.
+The open items stand with their figures in
+[signoff/pending](signoff/pending).
 
 RTL freeze: the RTL of commit `49c54e3` is frozen. Since then only the
 partition's latency assertions changed, to wait for the first reset, because
@@ -42,17 +43,17 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.093 ns at slow 1.08 V 125 C, hold +0.099 ns at fast, every mode; top not routed | R09d |
+| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup -0.028 ns on one endpoint at slow 1.08 V 125 C, hold +0.100 ns at fast; top -1.009 ns at global route (flow timing) | R13 |
 | throughput | 1 bin per collector per cycle | 1.0000 (`FIGURE bins_per_cycle`, workload run) | R09 sign-off bench |
 | latency, sample to row write | at most 18 cycles | 13 cycles at `TAPS` = 8, held by an RTL assertion in every run | R09 sign-off bench |
-| design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 (R01); the partition now synthesizes to 12,588 with Booth multipliers | R01, R09 |
+| design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 (R01); the partition now synthesizes to 12,656 with Booth multipliers | R01, R13 |
 | partition utilization | 53% | 61.4% of the free core, routed | R09d |
 | top utilization | 52% | 46.2% planned at the solved outline, which does not route | R10 |
 | channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18; top 22 and 19 (below the bar) | `signoff/pending` |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09); top 21 and 19 (below the bar) | `signoff/pending` |
 | static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.072% (28.3 mW); top not run | R09d |
-| antenna, DRC with density and fill, LVS | clean, no waiver | partition: LVS clean, one antenna net (ratio 293 against 200), DRC fails only global Metal2 and Metal3 density; top not run | R09d |
+| antenna, DRC with density and fill, LVS | clean, no waiver | partition: LVS clean, one antenna net (ratio 298 against 200), DRC fails only global Metal2 and Metal3 density; top not run | R13 |
 | decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um | R09d |
 | memory BIST on final netlists | passes through the TAP | partition routed (R09a) and top at its tree stage pass; fails on a planted stuck cell | R09 |
 | scan shift through every chain | passes | 2 routed partition chains and 8 top chains (tree stage) pass | R09 |
@@ -72,7 +73,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 | `make ci` | the test command: model vectors, testbench, coverage and mutants at both levels, the partition flow through its clock tree with its checks, `signoff run --early` on both levels, the floorplan check and the four-state reset check |
 | `make collector-place`, `make collector-route`, `make collector-gds` | partition from RTL to a placed, a routed and filled database, and its GDS |
 | `make collector-handoff` | the partition's LEF, Liberty for each corner, netlist, SPEF, SDC and GDS for the top |
-| `make top-place`, `make top-route`, `make top-gds` | top level to a placed and a routed database, and its GDS with the partitions merged |
+| `make top-place`, `make top-route`, `make top-gds` | top level to a placed and a routed database, and its GDS with the partitions merged; `TOP_FINAL_FROM=5_2_drt` finishes without the ECO, and `TOP_DRT_END_ITER=N` stops the detailed route after N iterations |
 | `make signoff` | both levels to GDS, `signoff run` at each level, and every check below; it continues past failures |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make check-scan`, `make check-xreset`, `make check-bist`, `make check-flat`, `make check-layout` | scan shift through every chain; four-state reset simulation; memory BIST through the TAP on the final netlists; flat timing across the hierarchy; utilization, channels, spares and decap on the routed databases |
