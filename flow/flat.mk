@@ -21,7 +21,15 @@ FLAT_PARTITION_SPEF = $(FLAT_DEV)/tae_collector_%.spef
 FLAT_INPUTS = flat-dev
 endif
 # The flow extracts once, at the kit's nominal RC, so both corners read the
-# same SPEF. Sign-off's own timing extracts at minimum and maximum RC.
+# same SPEF. Sign-off's own timing extracts at minimum and maximum RC:
+# FLAT_PARASITICS=signoff reads those files from the last sign-off run of
+# each level, named by the corner's cell view, once that run has extracted.
+ifeq ($(FLAT_PARASITICS),signoff)
+FLAT_SPEF_KEY_slow = slow_1p08V_125C
+FLAT_SPEF_KEY_fast = fast_1p32V_m40C
+FLAT_TOP_SPEF = build/signoff/mocoa_tae/parasitics/%.spef
+FLAT_PARTITION_SPEF = build/signoff/tae_collector/parasitics/%.spef
+endif
 FLAT_TOP_NETLIST ?= build/mocoa_tae/6_final.v
 FLAT_TOP_SPEF ?= build/mocoa_tae/6_final.spef
 FLAT_PARTITION_NETLIST ?= build/tae_collector/6_final.v
@@ -35,6 +43,7 @@ FLAT_CELL_VIEW_slow = slow_1p08V_125C
 FLAT_CELL_VIEW_fast = fast_1p32V_m40C
 FLAT_SRAM_VIEW_slow = slow_1p08V_125C
 FLAT_SRAM_VIEW_fast = fast_1p32V_m55C
+flat_spef_key = $(or $(FLAT_SPEF_KEY_$(1)),$(1))
 flat_libs = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_$(FLAT_CELL_VIEW_$(1)).lib \
 	$(foreach sram,$(FLAT_SRAMS),$(FLAT_SRAM_DIR)/lib/$(sram)_$(FLAT_SRAM_VIEW_$(1)).lib)
 
@@ -45,8 +54,8 @@ flat_libs = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_$(FLAT_CELL_VIEW_$(1)).lib \
 # failure. Any other failure to finish is an error of the run.
 define flat_run
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call flat_libs,$(2))" \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) \
-	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(subst %,$(2),$(FLAT_PARTITION_SPEF)) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$(call flat_spef_key,$(2)),$(FLAT_TOP_SPEF)) \
+	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(subst %,$(call flat_spef_key,$(2)),$(FLAT_PARTITION_SPEF)) \
 	FLAT_REPORT=$(FLAT_OUT)/$(1)_$(2).rpt FLAT_SUMMARY=$(FLAT_OUT)/summary.txt \
 	$(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_OUT)/$(1)_$(2).log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && [ $$status -ne 2 ]; then \

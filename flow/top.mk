@@ -113,9 +113,9 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 3_4_detail_place_script = top_detail_place
 4_1_cts_script = top_cts
 5_1_grt_script = grt
-5_2_drt_script = $(if $(TOP_DRT_END_ITER),top_drt,drt)
+5_2_drt_script = top_drt
 5_3_eco_script = eco
-5_4_drt_script = drt
+5_4_drt_script = top_drt
 6_final_script = final
 2_1_floorplan_before = 1_synth
 2_2_macros_before = 2_1_floorplan
@@ -139,10 +139,10 @@ TOP_DRT_END_ITER ?=
 6_final_before = $(TOP_FINAL_FROM)
 3_1_global_place_files = $(TOP_SCRIPTS)/spares.tcl
 5_1_grt_files = $(TOP_SCRIPTS)/port_diodes.tcl
-5_2_drt_files = $(TOP_SCRIPTS)/decap.tcl $(if $(TOP_DRT_END_ITER),$(TOP_SCRIPTS)/drt.tcl)
+5_2_drt_files = $(TOP_SCRIPTS)/decap.tcl $(TOP_SCRIPTS)/drt.tcl
 5_2_drt_env = $(if $(TOP_DRT_END_ITER),TOP_DRT_END_ITER=$(TOP_DRT_END_ITER))
 5_2_drt_settings = $(TOP_DRT_END_ITER)
-5_4_drt_files = $(TOP_SCRIPTS)/decap.tcl
+5_4_drt_files = $(TOP_SCRIPTS)/decap.tcl $(TOP_SCRIPTS)/drt.tcl
 2_1_floorplan_settings = $(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_TRACK_USE) $(TOP_UTILIZATION_TARGET) $(TOP_SRAMS) \
 	$(TOP_KEEPOUT) $(TOP_GROWTH) $(TOP_PLACE_UTIL)
 2_2_macros_settings = $(TOP_CHANNEL) $(TOP_KEEPOUT) $(TOP_MOUTH)
