@@ -181,6 +181,7 @@ proc facing_gap {box other side} {
 }
 
 set partitions [setting LAYOUT_PARTITIONS]
+set keepout_min [setting LAYOUT_KEEPOUT_GAP]
 set gaps {}
 set overlaps {}
 foreach macro $macros {
@@ -209,8 +210,13 @@ foreach macro $macros {
         foreach other $blockages {
             set gap [facing_gap $box $other $side]
             if {$gap ne "" && $gap < [lindex $nearest 0]} {
+                # The keep-out gap target holds beside a keep-out region such
+                # as the notch. A strip narrower than that target keeps cells
+                # out of a channel or margin, and is reported only.
+                lassign $other ox0 oy0 ox1 oy1
+                set region [expr {$keepout_min eq "" || min($ox1 - $ox0, $oy1 - $oy0) >= $keepout_min * $dbu}]
                 set nearest [list $gap "keep-out [join [lmap value $other {microns $value}] { }]" \
-                    [expr {$master in $partitions ? "partition keep-out" : "keep-out"}]]
+                    [expr {$master in $partitions && $region ? "partition keep-out" : "keep-out"}]]
             }
         }
         lassign $nearest gap other kind

@@ -129,6 +129,66 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches where a scan chain changes clock domain"
 
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words: the interface ignores the byte offset paddr[1:0], and there are no byte strobes"
+
+# CROSSINGS
+# The top's crossings between clk, pclk and tck, and its asynchronous resets.
+# Each partition's own crossings are listed at its level.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.core_down", "u_bridge.flush_acknowledge", "u_bridge.flush_request", "u_bridge.u_request_fifo.read_binary[2]", "u_bridge.u_request_fifo.read_gray", "u_bridge.u_request_fifo.write_binary[2]", "u_bridge.u_request_fifo.write_gray", "u_bridge.u_response_fifo.read_binary[2]", "u_bridge.u_response_fifo.read_gray", "u_bridge.u_response_fifo.write_binary[2]", "u_bridge.u_response_fifo.write_gray", "u_col*.mbist_done", "u_mbist.done", "u_tap.bist_start"]
+reason = "two-stage tae_sync synchronizers: the APB bridge's handshake flags and the Gray pointers of its two FIFOs (synthesis merges each pointer's top binary bit with its Gray bit), the BIST done flags into tck and the TAP's start into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_request_fifo.storage*", "u_bridge.u_response_fifo.storage*"]
+reason = "words of the bridge's asynchronous FIFOs, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_col*.mbist_fail", "u_mbist.fail"]
+to = ["u_tap.data_shift"]
+reason = "each BIST fail flag is held while its done flag is high, and the TAP captures it only under its synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_select"]
+to = ["u_bist_gate.select"]
+reason = "the TAP loads the SRAM select with bist_start, and the BIST gate takes it on the rising edge of the synchronized start"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_reset.stage1", "u_tap_reset.stage2"]
+reason = "the TAP reset, released through tae_reset_sync in tck"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "the APB reset, released through tae_reset_sync in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_bridge.u_core_reset_sync.stage*"]
+reason = "the core reset, released through tae_reset_sync in clk, and through the bridge's own tae_reset_sync in pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_col*.rst_n"]
+reason = "each partition releases the raw core reset through its own tae_reset_sync, which the partition's sign-off lists"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.tdo"]
+to = ["scan_out*"]
+reason = "the TAP's tdo register ends the top segment of scan chain 6, and scan_out is read only in shift mode under the tester's clocks"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "tae_bin_fifo"
