@@ -47,6 +47,7 @@ SIGNOFF_DIR = build/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_BUILDS = collector-handoff top-gds
 SIGNOFF_CHECKS = check-scan check-xreset check-bist check-flat check-layout
+SIGNOFF_CHECK_VARS = FLAT_PARASITICS=signoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR); status=0; \
@@ -59,6 +60,6 @@ signoff:
 			> $(SIGNOFF_DIR)/$$level.log 2>&1 || status=1; tail -1 $(SIGNOFF_DIR)/$$level.log; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 \
+		$(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) > $(SIGNOFF_DIR)/$$check.log 2>&1 \
 		&& echo "PASS $$check" || { echo "FAIL $$check"; status=1; }; \
 	done; exit $$status

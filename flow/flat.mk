@@ -21,9 +21,11 @@ FLAT_PARTITION_SPEF = $(FLAT_DEV)/tae_collector_%.spef
 FLAT_INPUTS = flat-dev
 endif
 # The flow extracts once, at the kit's nominal RC, so both corners read the
-# same SPEF. Sign-off's own timing extracts at minimum and maximum RC:
-# FLAT_PARASITICS=signoff reads those files from the last sign-off run of
-# each level, named by the corner's cell view, once that run has extracted.
+# same SPEF. Sign-off writes that nominal extraction once for each corner,
+# with the capacitance unit scaled (1.12 pF at slow, 0.88 at fast), for
+# maximum and minimum RC. FLAT_PARASITICS=signoff reads those files from the
+# last sign-off run of each level, named by the corner's cell view; make
+# signoff runs the check so, after both sign-off runs.
 ifeq ($(FLAT_PARASITICS),signoff)
 FLAT_SPEF_KEY_slow = slow_1p08V_125C
 FLAT_SPEF_KEY_fast = fast_1p32V_m40C

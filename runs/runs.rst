@@ -5,7 +5,8 @@ One row for each run that decided something. WNS and TNS are setup at the
 slow corner, hold at the slow corner before the tree and at the fast one
 after it, all with 5% OCV derates and the specification's uncertainty. Placed
 rows have ideal clocks, the tree stage propagated clocks on placement
-parasitics, and routed rows are sign-off's own extraction at maximum RC.
+parasitics, and routed rows are sign-off's own extraction at maximum RC
+(the nominal extraction with capacitance times 1.12).
 Overflow is in gcells after the last global route, and DRC counts sign-off's
 markers. Area is standard-cell area in mm2.
 
@@ -28,13 +29,15 @@ R11    e3b80c5   mocoa_tae        tree          -0.999     -4.77      +0.101    
 R12    e3b80c5   tae_collector    ECO           -0.052     -0.105     +0.102     1         2    0.236
 R13    480eddd   tae_collector    ECO           -0.028     -0.028     +0.100     1         2    0.236
 R13    036cd7b   mocoa_tae        global route  -1.009     -126.6     -0.173     101       -    -
+R14    e4a07b9   mocoa_tae        routed        -1.939     -84.58     -0.147     101       -    -
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
 ``r02_collector_place.rst``, ``r03_top_place.rst``, ``r04_top_timing.rst``,
 ``r05_resize.rst``, ``r06_function.rst``, ``r07_collector_cts_trial.rst``,
 ``r08_scan.rst``, ``r09_collector_route.rst``, ``r10_top_route_trials.rst``,
-``r11_top_global_route.rst``, ``r13_rebuild_top_route.rst``.
+``r11_top_global_route.rst``, ``r13_rebuild_top_route.rst``,
+``r14_top_first_route.rst``.
 
 RTL freeze is declared on the RTL of commit ``49c54e3``, which R09 and R10
 were built from. A later RTL change needs a reason from a report, a review or
@@ -51,3 +54,8 @@ R12 is not recorded in ``signoff.csv``, which keeps R09d. R13 rebuilt both
 levels from the committed files, with the partition ECO's setup margin at
 0.35 ns and the top's test ports in the upper channel. Its top row is flow
 timing at global route, since the top has no sign-off yet.
+
+R14 finished the top from R13's global route with a detailed route of 10
+iterations, 1,362 router violations and no ECO. Its row is sign-off's slack
+(TNS as sign-off sums it over the failing endpoints), and DRC was not run,
+since the sign-off run stopped after slack.

@@ -22,12 +22,14 @@ and their records are in [runs/](runs/).
 
 The design is not signed off. The partition `tae_collector` is routed to a
 filled GDS with its hand-off views, and `signoff run` has been run on it in
-full, in every mode and at every corner (run R13). It fails setup by
+full, in every mode and at every corner (runs R13 and R14). It fails setup by
 0.028 ns on one endpoint, one antenna net and global metal density. The top
-`mocoa_tae` is built through global routing on those views, with 101 gcells
-over capacity, and its detailed route is the top's slowest stage (R13). The
-top has no finished route, GDS or sign-off beyond its function checks yet.
-The open items stand with their figures in
+`mocoa_tae` now has a first finished route and a GDS with the four
+partitions merged (R14), from a detailed route cut short at 10 iterations
+with 1,362 router violations and no ECO. Its sign-off ran through the slack
+check and stopped there. Setup misses by 1.939 ns, hold by 0.147 ns, and
+the grid and electrical checks fail. Scan shift and memory BIST pass on the
+routed netlists of both levels. The open items stand with their figures in
 [signoff/pending](signoff/pending).
 
 RTL freeze: the RTL of commit `49c54e3` is frozen. Since then only the
@@ -43,20 +45,20 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup -0.028 ns on one endpoint at slow 1.08 V 125 C, hold +0.100 ns at fast; top -1.009 ns at global route (flow timing) | R13 |
+| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup -0.028 ns on one endpoint at slow 1.08 V 125 C, hold +0.100 ns at fast (R13); top setup -1.939 ns, hold -0.147 ns at fast, routed with 1,362 router violations (sign-off and flat timing) | R13, R14 |
 | throughput | 1 bin per collector per cycle | 1.0000 (`FIGURE bins_per_cycle`, workload run) | R09 sign-off bench |
 | latency, sample to row write | at most 18 cycles | 13 cycles at `TAPS` = 8, held by an RTL assertion in every run | R09 sign-off bench |
 | design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 (R01); the partition now synthesizes to 12,656 with Booth multipliers | R01, R13 |
 | partition utilization | 53% | 61.4% of the free core, routed | R09d |
-| top utilization | 52% | 46.2% planned at the solved outline, which does not route | R10 |
+| top utilization | 52% | 52.2% of the free core, routed at W = 3748.80 um (`check-layout`) | R14 |
 | channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09); top 21 and 19 (below the bar) | `signoff/pending` |
 | static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.072% (28.3 mW); top not run | R09d |
-| antenna, DRC with density and fill, LVS | clean, no waiver | partition: LVS clean, one antenna net (ratio 298 against 200), DRC fails only global Metal2 and Metal3 density; top not run | R13 |
+| antenna, DRC with density and fill, LVS | clean, no waiver | partition: LVS clean, one antenna net (ratio 298 against 200), DRC fails only global Metal2 and Metal3 density (R13); top: antenna passes, with the partitions' inputs unchecked for want of antenna figures in their LEF, and DRC and LVS not run | R13, R14 |
 | decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um | R09d |
-| memory BIST on final netlists | passes through the TAP | partition routed (R09a) and top at its tree stage pass; fails on a planted stuck cell | R09 |
-| scan shift through every chain | passes | 2 routed partition chains and 8 top chains (tree stage) pass | R09 |
+| memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R14 |
+| scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R14 |
 | no control output unknown after reset | four-state simulation | passes (`make check-xreset`) | `3217f75` |
 
 ## Tools
@@ -82,5 +84,8 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 
 `.ci/run` installs what the checks need and calls `make ci`. The checks
 `check-flat` and the top's half of `check-bist`, `check-scan` and
-`check-layout` need the top's routed database, which does not exist yet, so
-they fail today on the missing file.
+`check-layout` need the top's routed database. `check-flat` reads the flow's
+nominal SPEF, or with `FLAT_PARASITICS=signoff` sign-off's extraction of
+each corner from the last sign-off runs, as `make signoff` does. On R14,
+`check-scan` and `check-bist` pass, and `check-flat` and `check-layout`
+fail with the figures in `signoff/pending`.
