@@ -95,6 +95,21 @@ exceptions, routing, macros, levels and record. What it reported::
   input buffer driving 681.1 fF (limit 600), and ``clkbuf_0_tck`` with a
   fanout of 16 (limit 8).
 
+A second ``signoff run signoff/mocoa_tae.toml -j 12`` started on the same
+database, with the crossings listed. Its results by the time of this record:
+
+   PASS  structure, equiv, crossings (13 of 13), rtl, gatesim (24 of 24 runs),
+         exceptions, constrained, sdc, macros, antenna, bench, coverage
+   FAIL  clocks       port skew 0.746 ns at slow against 0.5
+                      (u_combiner.event_data[3]), clock-pin slew 399.5 ps at
+                      typical against 150
+   FAIL  routing      173 shorts, and rule markers on Metal2 to Metal5 and
+                      Via4, most at the lower channel's east mouth
+   FAIL  grid, electrical, slack as above
+
+The rtl and gatesim:final rows are removed, since both pass on the routed
+top.
+
 Own checks on the routed top
 ----------------------------
 
