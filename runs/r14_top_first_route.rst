@@ -96,7 +96,7 @@ exceptions, routing, macros, levels and record. What it reported::
   fanout of 16 (limit 8).
 
 A second ``signoff run signoff/mocoa_tae.toml -j 12`` started on the same
-database, with the crossings listed. Its results by the time of this record:
+database, with the crossings listed. Its results by the time of this record::
 
    PASS  structure, equiv, crossings (13 of 13), rtl, gatesim (24 of 24 runs),
          exceptions, constrained, sdc, macros, antenna, bench, coverage
