@@ -1,5 +1,5 @@
 R19: both levels rebuilt, own fill settings, no fill in the notch, and the top's sign-off with its DRC
-=====================================================================================================
+======================================================================================================
 
 R19 rebuilds both levels from an empty build folder, from the files as
 committed at ``8a68de8``, in the same steps and thread counts as R18: the
@@ -165,16 +165,60 @@ in the L, and Activ 8.9% and 36.6%. R18 passed the metal windows only
 because its fill covered the notch. These windows can be judged only in the
 chip, with the capture block in its quarter.
 
-The kit's decks after the density deck, run in parts four at a time from
-06:39 with 40 GB of swap beside them (up to 19 GB of it in use):
+The first DRC run alone, from 06:39, was stopped unfinished. It ran again from an empty folder (``make signoff-top-drc``) and
+finished in 15,029 s (4 h 10 min), with up to 16 GB of swap in use beside
+up to 47 GB of memory::
 
-- the latch-up rules LU.c and LU.c1 (part extra4): no marker, in 3,640 s;
-- LU.d (part extra2): no marker, finished in the run's second hour;
-- the rest of the extra rules (extra0), LU.a (extra1) and LU.d1 (extra3):
-  still running after 2 h 7 min, and the metal and via part (extra5) just
-  started, when this record was last updated;
-- the main deck's wells, front-end and back-end runs: not yet started.
+   OPEN  drc          3 of 16 items passed, 15029 s
+   drc_violations 16,484
 
-So the top's DRC still has no complete count. The retry of the pending row
-``mocoa_tae:drc:rule/metal1_pin_Offgrid`` (a ``tool:`` row) waits on the
-back-end run, which holds that rule.
+=====================  =======  ===============================================
+rule                   markers  where
+=====================  =======  ===============================================
+metal1_pin_Offgrid     16,384   inside the kit's SRAMs in the four partitions
+                                (the ``tool:`` row; the same count as R14)
+AFil.g2, M1Fil.h to    39       the 800 x 800 um windows that cover the notch
+M5Fil.h                         (6, 6, 10, 6, 6, 5; see above)
+M2.b                   25       the upper channel's west mouth (x 0.9 to 6.2,
+                                y 1,306 to 1,329 um), the lower channel's east
+                                mouth (x 1,695 to 1,705, y 617 to 728 um) and
+                                the upper channel's east mouth (y 1,360 to
+                                1,369 um)
+M4.b                   19       the same three mouths
+M3.b                   9        the upper channel's west mouth, one at its east
+                                mouth
+M5.b                   5        the lower channel's east mouth, one at the
+                                upper channel's east mouth
+M2Fil.c                1        Metal2 fill 0.32 um from a Metal2 shape at
+                                (1,728.7, 616) um, beside u_col0's west edge
+NW.b1                  2        the top corners of the two top-level SRAMs
+                                (event SRAM at x 2,024.6, threshold SRAM at
+                                x 3,305.7, y 984.4 um)
+=====================  =======  ===============================================
+
+Every part of the kit's extra rules (LU.a, LU.c, LU.c1, LU.d, LU.d1, the
+metal and via part and the rest) and the front-end deck gave no marker.
+
+The metal spacing markers lie where the detailed route, stopped after 10
+iterations a round, left its shorts and spacing violations (see
+``top_route`` in the pending list): the route's shorts are one shape to
+DRC, so only the notches and gaps between the touching wires are marked.
+
+The two NW.b1 markers sit at the SRAMs' top corners. Rows are cut round the
+top's SRAMs with a 2 um halo (``top_macros.tcl``), so the first row above
+each SRAM starts at y 986.58 um, 2.18 um above its edge; that row is
+mirrored, and its cells' NWell reaches down to 986.19 um, 1.79 um from the
+SRAM's NWell, which reaches the SRAM's top edge at its corners. The rule asks
+1.8 um between NWells of different nets. The deck also drew two 1.66 um wide
+strips inside the SRAMs (x 2,025.36 to 2,027.02 and 3,303.26 to 3,304.92 um,
+y 911 to 984 um), which sign-off did not count, since it does not check
+inside the kit's SRAMs at the top. The partitions' SRAMs have a 4 um halo at
+their sides and 2 um along their pin edge, and their DRC has no NW.b1
+marker. A larger halo above and below the top's SRAMs would remove the
+markers; it was not tried in R19.
+
+The retry of the pending ``tool:`` row ``mocoa_tae:drc:rule/metal1_pin_Offgrid``
+gave the same 16,384 markers, every one inside the outline of one of the 16
+partition SRAMs (their corners compared with the SRAMs' placements in the
+partition and the partitions' in the top), so the row stays;
+``check-offgrid`` still stands in for it.

@@ -35,7 +35,7 @@ R17    3b60016   mocoa_tae        global route  -2.063     -26.3      -0.009    
 R18    b529cf8   tae_collector    routed        -0.028     -0.028     +0.100     -         3    0.236
 R18    b529cf8   mocoa_tae        routed        -1.398     -31.07     +0.055     78        -    0.604
 R19    4527327   tae_collector    routed        -0.028     -0.028     +0.100     -         1    0.236
-R19    4527327   mocoa_tae        routed        -1.398     -31.07     +0.055     78        39+  0.604
+R19    4527327   mocoa_tae        routed        -1.398     -31.07     +0.055     78        (a)  0.604
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -89,7 +89,8 @@ routes; only the fill and the top's GDS changed (``7fc28f5`` to
 ``4527327``): own fill settings on Metal2 and Metal3 (Metal2 to Metal5 at
 the top), no fill in the notch, and the L outline as the top's boundary.
 Its rows are sign-off's slack from full runs at each level. The partition's
-DRC column counts its one density rule (TM2.c). The top's counts the
-density deck's markers on windows that cover the notch (33 metal and 6
-Activ), and is a floor: of the kit's other decks only the LU.c part had
-finished, with no marker, when the record was written.
+DRC column counts its one density rule (TM2.c). (a) The top's DRC, run
+alone, gave 16,484 markers: 16,384 off-grid Metal1 pin shapes inside the
+kit's SRAMs in the partitions (a ``tool:`` row), 39 density windows over the
+notch, 59 metal spacing markers at the route's shorts and 2 NWell spacing
+markers at the corners of the top's SRAMs.

@@ -36,11 +36,13 @@ OPEN: 22 checks pass, among them the grid, whose drop is within the limit,
 and hold at every corner; setup misses by 1.398 ns, and electrical, clocks,
 routing and LVS fail on the route's shorts and on long nets. The top's fill
 no longer covers the notch, and its GDS carries the L outline as its
-boundary. Its DRC ran again alone after the full run's was stopped for memory: the
-density windows that cover the notch fail, the latch-up rules LU.c, LU.c1
-and LU.d pass, and the other decks had not finished when R19 was recorded, so
-the top's DRC still has no complete count. Scan shift and memory BIST pass on the routed netlists of both
-levels. The open items stand with their figures in
+boundary. Its DRC ran again alone after the full run's was stopped for memory,
+and finished in 4 h 10 min with 16,484 markers: 16,384 off-grid Metal1 pin
+shapes inside the kit's SRAMs in the partitions (a `tool:` row, see Use), 39
+density windows that cover the notch, 59 metal spacing markers where the
+route left its shorts, and 2 NWell spacing markers at the corners of the
+top's SRAMs; the latch-up and other extra rules and the front-end deck pass.
+Scan shift and memory BIST pass on the routed netlists of both levels. The open items stand with their figures in
 [signoff/pending](signoff/pending).
 
 RTL freeze: the RTL of commit `49c54e3` is frozen. Since then only the
@@ -66,7 +68,7 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 | coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09); top 23 and 19 (below the bar) | R09, R15 record |
 | static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.072% (28.3 mW, R09d); top 1.08% on VDD and 0.97% on VSS, fed at the ten TopMetal2 taps (R18) | R09d, R18 |
-| antenna, DRC with density and fill, LVS | clean, no waiver | partition: LVS clean, one antenna net (ratio 298 against 200), DRC fails only global TopMetal2 density; top: antenna passes, with the partitions' inputs unchecked for want of antenna figures in their LEF; LVS finds 21 router shorts and no open; DRC: global densities pass over the L outline, the 800 um windows that cover the notch fail, the rest in the R19 record | R19 |
+| antenna, DRC with density and fill, LVS | clean, no waiver | partition: LVS clean, one antenna net (ratio 298 against 200), DRC fails only global TopMetal2 density; top: antenna passes, with the partitions' inputs unchecked for want of antenna figures in their LEF; LVS finds 21 router shorts and no open; DRC: 16,484 markers, 16,384 of them the kit's off-grid SRAM pins in the partitions (`tool:` row), 39 density windows over the notch, 59 spacing markers at the route's shorts, 2 NWell spacing at the top's SRAM corners; global densities pass over the L outline | R19 |
 | decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um | R09d |
 | memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R18 |
 | scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R18 |
