@@ -107,5 +107,12 @@ if {$::env(TOP_KEEPOUT) eq "soft"} {
     }
 }
 
-cut_rows -halo_width_x 2 -halo_width_y 2
+# ROW CUTS
+# Rows stop 2 um from each SRAM's sides and 3 um from its north and south
+# edges. With 2 um, the first row above each SRAM began 2.18 um over its
+# edge; that row is mirrored, so its cells' NWell came within 1.79 um of the
+# SRAM's NWell at the SRAM's corners, against 1.8 um between NWells of
+# different nets (NW.b1, two markers in R19's DRC). At 3 um that row is cut
+# over the SRAM.
+cut_rows -halo_width_x 2 -halo_width_y 3
 write_db $::env(TOP_OUT)
