@@ -36,6 +36,7 @@ R18    b529cf8   tae_collector    routed        -0.028     -0.028     +0.100    
 R18    b529cf8   mocoa_tae        routed        -1.398     -31.07     +0.055     78        -    0.604
 R19    4527327   tae_collector    routed        -0.028     -0.028     +0.100     -         1    0.236
 R19    4527327   mocoa_tae        routed        -1.398     -31.07     +0.055     78        (a)  0.604
+R20h   4cf0cea   mocoa_tae        global route  -1.632     -20.67     -0.158     14        -    -
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -44,7 +45,8 @@ Records: ``r01_taps.rst`` (filter size against the cell budget),
 ``r08_scan.rst``, ``r09_collector_route.rst``, ``r10_top_route_trials.rst``,
 ``r11_top_global_route.rst``, ``r13_rebuild_top_route.rst``,
 ``r14_top_first_route.rst``, ``r15_top_signoff_and_trials.rst``,
-``r18_rebuild_and_top_signoff.rst``, ``r19_fill_and_top_drc.rst``.
+``r18_rebuild_and_top_signoff.rst``, ``r19_fill_and_top_drc.rst``,
+``r20_top_grt_trials.rst``.
 
 RTL freeze is declared on the RTL of commit ``49c54e3``, which R09 and R10
 were built from. A later RTL change needs a reason from a report, a review or
@@ -94,3 +96,10 @@ alone, gave 16,484 markers: 16,384 off-grid Metal1 pin shapes inside the
 kit's SRAMs in the partitions (a ``tool:`` row), 39 density windows over the
 notch, 59 metal spacing markers at the route's shorts and 2 NWell spacing
 markers at the corners of the top's SRAMs.
+
+R20h took R19's top from its floorplan to global route with rows cut 3 um
+from the top SRAMs' north and south edges, for R19's two NW.b1 markers. Its
+row is the flow's own timing on the global route, as R17's. Two other ideas
+tried beside it, more repair rounds on a fresh global route and the
+west-edge pin pairs on every second track, made that timing worse and were
+not kept (record).

@@ -42,8 +42,11 @@ shapes inside the kit's SRAMs in the partitions (a `tool:` row, see Use), 39
 density windows that cover the notch, 59 metal spacing markers where the
 route left its shorts, and 2 NWell spacing markers at the corners of the
 top's SRAMs; the latch-up and other extra rules and the front-end deck pass.
-Scan shift and memory BIST pass on the routed netlists of both levels. The open items stand with their figures in
-[signoff/pending](signoff/pending).
+Scan shift and memory BIST pass on the routed netlists of both levels.
+Since R19 the flow cuts the rows 3 um from the top's SRAMs, for the NWell
+markers; R20h took that change to global route only, so a rebuild now gives
+a top whose detailed route, DRC and sign-off have not been run. The open
+items stand with their figures in [signoff/pending](signoff/pending).
 
 RTL freeze: the RTL of commit `49c54e3` is frozen. Since then only the
 partition's latency assertions changed, to wait for the first reset, because
