@@ -46,7 +46,7 @@ trial   changes                         setup (ns)   TNS (ns)  hold, fast   over
 R19     none (reference)                -2.063       -26.3     -0.009       78
 R20h    row cut                         -1.632       -20.67    -0.158       14
 R20n    row cut, two repair rounds      -2.639       -48.77    -0.354       57
-R20     row cut, two rounds, pin pairs  see below
+R20     row cut, two rounds, pin pairs  stopped      -         -            1,024
 ======  ==============================  ===========  ========  ===========  ========
 
 The figures are the stage's own report at the slow corner (setup) and the
@@ -68,8 +68,11 @@ scaling, after the second route and antenna repair.
 - R20 (8 threads): the first repair started from -3.002 ns on 2,221
   endpoints (TNS -682.5 ns; R20h 547 endpoints, R19 661) and left -2.593 ns
   on 1,007; round 1 began at -3.721 ns (TNS -246.8 ns) and round 2 at
-  -2.823 ns (TNS -42.67 ns). With the pin pairs spread the placement moved
-  and the global route's timing got much worse, so the spread is not kept;
+  -2.823 ns (TNS -42.67 ns). Its second route left 1,024 gcells over
+  capacity, past the stage's limit of 200, and the stage stopped with no
+  database and no report. With the pin pairs spread the placement moved,
+  and the global route's timing and capacity got much worse, so the spread
+  is not kept;
   whether it would clear the detailed route's violations at those groups
   was not measured, since that needs a detailed route.
 
