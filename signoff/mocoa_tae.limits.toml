@@ -90,3 +90,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_bins_per_cycle"
 min = 1.0
+
+# OUTLINE
+# The L's bounding box at 52% utilization: 604,594 um2 of standard cells after
+# routing need 1,162,681 um2 of free core, and the core's free area changes by
+# 0.75 H = 1,491 um2 for each um of W at H = 1,988.28 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7430000

@@ -26,3 +26,11 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# OUTLINE
+# At 53% utilization, 232,993 um2 of standard cells after routing need
+# 439,609 um2 of free core beside the four SRAM outlines (600,410 um2), with
+# the core-to-die spacing on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 1060000
