@@ -28,7 +28,7 @@ COLLECTOR_FLOORPLAN = UTILIZATION=45 HALO=4.0 PIN_HALO=2.0 SRAM_GAP=6.0 EAST_CHA
 	CORE_SPACE=3.78 CHANNEL_DENSITY=0
 
 # PINS
-COLLECTOR_PINS = PIN_SPAN=50.0 PIN_LAYERS="Metal3 Metal5"
+COLLECTOR_PINS = PIN_SPAN=70.0 PIN_TRACKS=2 PIN_LAYERS="Metal3 Metal5"
 
 # POWER GRID
 # Metal5 straps run over the SRAMs, where they cross the macro supply pins, and
@@ -55,7 +55,7 @@ COLLECTOR_CTS = CTS_DIAMETER=40 CTS_DISTANCE=150 SETUP_MARGIN=0.1 HOLD_MARGIN=0.
 # Global-route capacity kept back on each layer, as a fraction. The wider slew
 # margin keeps the SRAM data inputs, each a 784 um net to four pins, under
 # their 0.6 ns limit once routed.
-COLLECTOR_GRT = GRT_MACRO_EXTENSION=2 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_ADJUST_UPPER=0.15 GRT_OVERFLOW_LIMIT=20 SETUP_MARGIN=0.1 HOLD_MARGIN=0.05 \
+COLLECTOR_GRT = GRT_MACRO_EXTENSION=2 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_ADJUST_UPPER=0.15 GRT_OVERFLOW_LIMIT=40 SETUP_MARGIN=0.1 HOLD_MARGIN=0.05 \
 	SLEW_MARGIN=40 CAP_MARGIN=20
 
 .PHONY: collector-synth collector-floorplan collector-place collector-route collector-gds collector-abstract collector-handoff \

@@ -23,10 +23,13 @@ set signals [lsort -dictionary $signals]
 
 # EAST EDGE
 # Every signal pin sits in one span at the top of the east edge, beside the
-# north SRAM row, on the horizontal layers.
+# north SRAM row, on the horizontal layers. Neighbouring pins on a layer stand
+# PIN_TRACKS tracks apart, so that the top's router reaches each pin from a
+# free track beside it.
 set die [$block getDieArea]
 set top [expr {[$die yMax] / double($micron)}]
 set bottom [expr {$top - $::env(PIN_SPAN)}]
+set spacing $::env(PIN_TRACKS)
 set pins {}
 foreach group $groups {
     set members {}
@@ -43,7 +46,7 @@ foreach group $groups {
 if {[llength $pins] != [llength $signals]} {
     error "[expr {[llength $signals] - [llength $pins]}] signal pins match no group"
 }
-place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers {Metal2 Metal4} -corner_avoidance 0 -min_distance 1 \
+place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers {Metal2 Metal4} -corner_avoidance 0 -min_distance $spacing \
     -min_distance_in_tracks
 
 # REPORT
@@ -59,7 +62,8 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-puts $report [format "%d signal pins on the east edge from %.2f to %.2f um" [llength $pins] $low $high]
+puts $report [format "%d signal pins on the east edge from %.2f to %.2f um, %d tracks apart on each layer" [llength $pins] \
+    $low $high $spacing]
 close $report
 puts [exec cat $::env(FLOW_REPORT)]
 
