@@ -34,6 +34,9 @@ export TOP_UTILIZATION_TARGET = 52
 export TOP_GROWTH = 1.3
 export TOP_PLACE_UTIL = 0.60
 
+# The largest bounding box that the outline may take (um2).
+export TOP_DIE_AREA = 7430000
+
 # KEEP-OUTS
 # soft: soft blockages in the channels only. hard: no cells in the channels or
 # the margins around the column, except within TOP_MOUTH um of the west-edge
@@ -151,10 +154,10 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 5_2_drt_env = $(if $(TOP_DRT_END_ITER),TOP_DRT_END_ITER=$(TOP_DRT_END_ITER))
 5_2_drt_settings = $(TOP_DRT_END_ITER)
 5_4_drt_files = $(TOP_SCRIPTS)/decap.tcl $(TOP_SCRIPTS)/drt.tcl
-2_1_floorplan_settings = $(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_TRACK_USE) $(TOP_UTILIZATION_TARGET) $(TOP_SRAMS) \
-	$(TOP_KEEPOUT) $(TOP_GROWTH) $(TOP_PLACE_UTIL)
+2_1_floorplan_settings = $(TM2_STRAP_SPACING) $(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_TRACK_USE) $(TOP_UTILIZATION_TARGET) $(TOP_SRAMS) \
+	$(TOP_KEEPOUT) $(TOP_GROWTH) $(TOP_PLACE_UTIL) $(TOP_DIE_AREA)
 2_2_macros_settings = $(TOP_CHANNEL) $(TOP_KEEPOUT) $(TOP_MOUTH)
-2_5_pdn_settings = $(TOP_SUPPLY_TAPS) $(TOP_TAP_KEEPOUT)
+2_5_pdn_settings = $(TOP_SUPPLY_TAPS) $(TOP_TAP_KEEPOUT) $(TM2_STRAP_WIDTH) $(TM2_STRAP_SPACING)
 3_1_global_place_settings = $(TOP_PLACE_DENSITY) $(TOP_PLACE_TIMING) $(TOP_KEEPOUT)
 3_2_scan_stitch_settings = $(TOP_CHAINS) $(TOP_LOCKUP_CELL)
 3_3_repair_settings = $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_CAP_MARGIN)

@@ -30,20 +30,28 @@ puts $report "channel                  $channel um, $channel_tracks vertical tra
 # COLUMN RISE
 # u_col1's pins below the top of u_col0 must leave through the channel between
 # them. The column stands high enough over u_col0 that the rest face the strip.
+# The rise is then rounded up to a whole TopMetal2 strap spacing, so that the
+# straps cross u_col0 at the same partition heights as the column's copies, in
+# the corridors that the partition's TopMetal2 fill leaves free.
 set rise 0.0
 if {$collector_nets > $channel_nets} {
     set lowest_free [lindex [lsort -real $pin_heights] $channel_nets]
     set rise [expr {ceil(($q - $lowest_free + 0.42) / 0.42) * 0.42}]
 }
-puts $report "column rise              [format %.2f $rise] um ([expr {$collector_nets - $channel_nets}] pins face the strip)"
+set strap_spacing $::env(TM2_STRAP_SPACING)
+puts $report "column rise for the pins [format %.2f $rise] um ([expr {$collector_nets - $channel_nets}] pins face the strip)"
+set rise [expr {ceil($rise / $strap_spacing - 1e-6) * $strap_spacing}]
+puts $report "column rise              [format %.2f $rise] um, a multiple of the [format %.2f $strap_spacing] um strap spacing"
 
 # MARGIN
-# u_col0 stands the rise below the column, so the margin is at least the rise
-# to keep u_col0 inside the die.
+# u_col0 stands the rise below the column, so the margin west of and under the
+# column is at least the rise to keep u_col0 inside the die. Above the column
+# the margin stays TOP_MARGIN.
+set top_margin $margin
 if {$rise > $margin} {
     set margin $rise
 }
-puts $report "margin                   [format %.2f $margin] um"
+puts $report "margin                   [format %.2f $margin] um, [format %.2f $top_margin] um above the column"
 
 # GAP ALONG THE COLUMN
 # u_col3's interface, the west-edge ports of the upper channel and collector 2's
@@ -79,7 +87,7 @@ puts $report "top cells                [format %.0f $cell_area] um2 with scan, p
 # w_e is the larger of its routing minimum and the width at which the top's
 # cells fill the target share of the free area, which is 3/4 W H less the macros.
 set target [expr {$::env(TOP_UTILIZATION_TARGET) / 100.0}]
-set half_height [expr {ceil((3 * $q + 2 * $channel + 2 * $margin) / 2.0 / 3.78) * 3.78}]
+set half_height [expr {ceil((3 * $q + 2 * $channel + $margin + $top_margin) / 2.0 / 3.78) * 3.78}]
 set height [expr {2 * $half_height}]
 set filled_gap [expr {($cell_area / $target + $macro_area) / (1.5 * $height) - $p - $margin}]
 puts $report "gap w_e at [format %.0f [expr {100 * $target}]]%           [format %.2f $filled_gap] um"
@@ -107,11 +115,29 @@ if {$::env(TOP_KEEPOUT) in {hard place}} {
         set gap [expr {ceil($placed_gap / 0.48) * 0.48}]
     }
 }
+
+# OUTLINE LIMIT
+# The bounding box W H may not exceed TOP_DIE_AREA um2. Where the placeable
+# gap would pass it, the gap is the widest within it, and the placeable
+# regions are filled more densely than TOP_PLACE_UTIL.
+set half_width_limit [expr {floor($::env(TOP_DIE_AREA) / $height / 2.0 / 0.48) * 0.48}]
+set gap_limit [expr {$half_width_limit - $p - $margin}]
+puts $report "gap w_e within outline   [format %.2f $gap_limit] um for W H <= $::env(TOP_DIE_AREA) um2"
+if {$gap > $gap_limit} {
+    set gap $gap_limit
+}
+if {$gap < ceil($gap_nets / $use / 2.0) * 0.48} {
+    error "gap w_e of [format %.2f $gap] um is below its routing minimum"
+}
+if {[info exists needed]} {
+    set placeable [expr {$gap * (2 * $a + $b + 2 * $c) + ($p + $margin) * $a + ($margin - $channel) * $c - $sram_area}]
+    puts $report "placeable utilization    [format %.1f [expr {100 * $needed * $::env(TOP_PLACE_UTIL) / $placeable}]]% of [format %.0f $placeable] um2"
+}
 set half_width [expr {ceil(($p + $margin + $gap) / 0.48) * 0.48}]
 set width [expr {2 * $half_width}]
 puts $report "outline W x H            [format %.2f $width] x [format %.2f $height] um"
 puts $report "  W = 2 (p + margin + w_e) = 2 ([format %.2f $p] + [format %.2f $margin] + [format %.2f $gap]), to the site grid"
-puts $report "  H = 3 q + 2 x [format %.0f $channel] + 2 margin = 3 x [format %.2f $q] + [format %.0f [expr {2 * $channel}]] + [format %.2f [expr {2 * $margin}]], to the row grid"
+puts $report "  H = 3 q + 2 x [format %.0f $channel] + margin + top margin = 3 x [format %.2f $q] + [format %.0f [expr {2 * $channel}]] + [format %.2f $margin] + [format %.2f $top_margin], to the row grid"
 set free_area [expr {0.75 * $width * $height - $macro_area}]
 puts $report "planned utilization      [format %.1f [expr {100 * $cell_area / $free_area}]]% of [format %.0f $free_area] um2"
 

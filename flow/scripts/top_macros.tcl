@@ -115,4 +115,17 @@ if {$::env(TOP_KEEPOUT) eq "soft"} {
 # different nets (NW.b1, two markers in R19's DRC). At 3 um that row is cut
 # over the SRAM.
 cut_rows -halo_width_x 2 -halo_width_y 3
+
+# MARGIN UNDER THE COLUMN
+# The margin under the column takes no cells, and the column's rise leaves it
+# between two TopMetal2 straps, so pdngen would add a strap of its own along
+# it, across u_col0's corner and its TopMetal2 fill. Its rows go.
+set first_bottom_dbu [ord::microns_to_dbu $first_bottom]
+set south_left_dbu [ord::microns_to_dbu $south_left]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $first_bottom_dbu && [$box xMin] < $south_left_dbu} {
+        odb::dbRow_destroy $row
+    }
+}
 write_db $::env(TOP_OUT)

@@ -11,6 +11,21 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# TOPMETAL2 PHASE
+# The straps cross u_col1 at its corridors, q/2 + j spacing from its south
+# edge. The channels of the column then lie midway between two straps, one of
+# each net. With a strap along a channel's middle instead, the other net's
+# TopMetal1 in the channel had nothing to join, and pdngen stopped (PDN-0179).
+# pdngen takes the offset to the first strap's centre.
+set strap_width $::env(TM2_STRAP_WIDTH)
+set strap_spacing $::env(TM2_STRAP_SPACING)
+set collector_height [ord::dbu_to_microns [[[$block findInst u_col1] getMaster] getHeight]]
+set u_col1_bottom [ord::dbu_to_microns [[[$block findInst u_col1] getBBox] yMin]]
+set strap_offset [expr {fmod($u_col1_bottom + $collector_height / 2.0, $strap_spacing)}]
+if {$strap_offset < $strap_width / 2.0} {
+    set strap_offset [expr {$strap_offset + $strap_spacing}]
+}
+
 # CORE GRID
 # Metal1 rails and TopMetal1 straps in the strip and the channels, and TopMetal2
 # straps across the whole outline. The notch's obstructions cut every layer.
@@ -19,7 +34,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -pitch 75.6 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch [expr {2 * $strap_spacing}] \
+    -offset [format %.3f $strap_offset]
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -38,6 +55,36 @@ define_pdn_grid -name partition -macro -cells tae_collector
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# CORRIDOR CHECK
+# Every TopMetal2 strap over a partition must lie on one of its corridors.
+set corridor_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tae_collector"} continue
+    set box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
+                if {[$wire xMax] <= [$box xMin] || [$wire xMin] >= [$box xMax]} continue
+                if {[$wire yMax] <= [$box yMin] || [$wire yMin] >= [$box yMax]} continue
+                set centre [ord::dbu_to_microns [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+                if {[$inst getOrient] eq "MX"} {
+                    set local [expr {[ord::dbu_to_microns [$box yMax]] - $centre}]
+                } else {
+                    set local [expr {$centre - [ord::dbu_to_microns [$box yMin]]}]
+                }
+                set steps [expr {($local - $collector_height / 2.0) / $strap_spacing}]
+                if {abs($steps - round($steps)) * $strap_spacing > 0.05} {
+                    error "TopMetal2 strap at y [format %.3f $centre] um crosses [$inst getName] [format %.3f $local] um\
+                        from its edge, off its corridors"
+                }
+                incr corridor_count
+            }
+        }
+    }
+}
+puts "TopMetal2 straps over partitions, all in corridors: $corridor_count"
 
 # SUPPLY PINS
 # TOP_SUPPLY_TAPS TopMetal2 pins per rail feed the grid: three at the west ends
