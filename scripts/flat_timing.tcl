@@ -158,6 +158,36 @@ if {$worst_end ne ""} {
     report_checks -path_delay $side -to [[$worst_end vertex] pin] -fields {slew cap} -digits 3 >> $report
 }
 
+# SCAN ENABLE
+# Every sign-off mode holds scan_en by case analysis, so its tree to the scan
+# flops and clock gates is timed here. In shift the case analysis on scan_en
+# is lifted and its paths are timed against the tester's clock with the 2.0 ns
+# budget of the SDC. No path from scan_en is a failure of the run.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -sort_by_slack -endpoint_path_count 1 \
+        -group_path_count 100000]
+    if {![llength $scan_paths]} {
+        error "no timed path from scan_en"
+    }
+    set scan_worst [sta::time_sta_ui [[lindex $scan_paths 0] slack]]
+    set scan_latest 0.0
+    set scan_earliest 1e9
+    foreach path $scan_paths {
+        set arrival [sta::time_sta_ui [$path data_arrival_time]]
+        set scan_latest [expr {max($scan_latest, $arrival)}]
+        set scan_earliest [expr {min($scan_earliest, $arrival)}]
+    }
+    if {$scan_worst < 0} {
+        lappend failures "scan_en $check slack [ns $scan_worst] ns"
+    }
+    set out [open $report a]
+    puts $out "\nscan_en: [llength $scan_paths] endpoints, worst $check slack [ns $scan_worst] ns,\
+        arrival [ns $scan_earliest] to [ns $scan_latest] ns after the tester's edge, input delay included"
+    close $out
+    report_checks -from [get_ports scan_en] -path_delay $side -fields {slew cap fanout} -digits 3 >> $report
+}
+
 # PARTITION HOLD
 # Paths inside each instance and across its inputs and outputs are set against
 # the partition timed alone with its own SDC. The netlist is read again,

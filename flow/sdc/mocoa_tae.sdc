@@ -99,7 +99,20 @@ if {$sdc_mode eq "flow"} {
 # RESETS
 # Each reset asserts asynchronously and is released through a synchronizer in its
 # own domain, so its path is bounded instead of timed against a clock edge.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
+# In shift the synchronizers are bypassed and each reset reaches its domain's
+# registers straight from the port, driven by the tester from its common
+# clock, so it is timed as a test input with the scan controls' budget, as the
+# partition times its rst_n.
+if {$sdc_mode eq "shift"} {
+    set_input_delay {*}$core_outside -max 2.0 [get_ports rst_n]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$apb_outside -max 2.0 [get_ports presetn]
+    set_input_delay {*}$apb_outside -min 0.0 [get_ports presetn]
+    set_input_delay {*}$tap_outside -max 2.0 [get_ports trst_n]
+    set_input_delay {*}$tap_outside -min 0.0 [get_ports trst_n]
+} else {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
+}
 # Assertion is asynchronous, so there is no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
 
