@@ -501,8 +501,12 @@ two rows of two. The north row is R0 with its pins facing down, the south row
 MX with its pins facing up, so both pin edges face a logic band across the
 middle. The read-data capture flops sit in a row along each SRAM's pin edge.
 Signal pins are grouped at the northeast corner of the east edge, beside the
-north SRAM row, on Metal3 and Metal5. Signals route on Metal1 to Metal5, and
-the supply grid uses Metal5 and TopMetal1.
+north SRAM row, on Metal3 and Metal5. Neighbouring pins on a layer stand two
+tracks (0.84 um) apart, so the 130 pins take about 67 um of the edge. Up to
+run R20 they stood on every track, 130 pins in 39 um, and the top's detailed
+route left 914 of its 1,559 violations where that group met the lower
+channel's east mouth. Signals route on Metal1 to Metal5, and the supply grid
+uses Metal5 and TopMetal1.
 
 ``q`` is set by two SRAM heights, the logic band and the margins, and ``p`` by
 two SRAM widths, the gap between them, an 80 um east channel for the pin nets
@@ -539,14 +543,24 @@ channel, global routing overflowed at its mouths, where the pin groups of
 
 A channel of 30 um gives 124 vertical tracks, 86 of them at the planned 70%
 use. ``u_col1``'s pin group faces the channel to ``u_col0``, so the west column
-is raised until the pins beyond those 86 face the strip directly. The rise
-also sets the margin. The gap along the column (``w_e``) is sized for the nets
+is raised until the pins beyond those 86 face the strip directly. With the
+pins two tracks apart that takes 34.02 um. The rise is then rounded up to one
+TopMetal2 strap spacing, 38.22 um (see Power), so that the straps cross
+``u_col0`` at the same partition heights as the column's copies. The rise
+sets the margin west of and under the column. Above the column the margin is
+25.2 um, and the rows in the margin under the column are removed, since it
+takes no cells and would otherwise need a supply strap of its own. The gap along the column (``w_e``) is sized for the nets
 that run in it (``u_col3``'s interface, APB and test, and collector 2's samples)
 at 70% track use. The outline is solved at RTL freeze from the synthesized areas of
 both levels, the partition's 53% and gaps at their routing minimum::
 
    W = 2 (p + margin + w_e)
-   H = 3 q + 2 x 30 + 2 margin
+   H = 3 q + 2 x 30 + margin + top margin
+
+The bounding box W H may not exceed 7,430,000 um2, which is 52% utilization
+with the top's cell area after routing in run R19 (604,594 um2). Where the gap
+that the placeable area asks for would pass that, w_e is the widest within
+it.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -575,6 +589,21 @@ the test pins moved to the upper channel, the gap carries 248 nets and its
 routing minimum is 85.44 um (run R13), so the placeable gap of 179.04 um
 still binds.
 
+Outline with spread partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the partition's pins two tracks apart the rise is 38.22 um (34.02 um for
+the pins, rounded up to the strap spacing), and the top margin 25.2 um. The
+floorplan of run R21 gives::
+
+   H = 3 x 619.92 + 60 + 38.22 + 25.20 = 1983.18, 1988.28 um on the row grid
+   W = 2 (1662.72 + 38.22 + 167.22)   = 3736.32 um (site grid)
+   W H = 7,428,809 um2
+
+The placeable gap would be 177.01 um. Within the outline limit it is 167.22 um,
+so the top's cells fill the placeable regions to 61.8% in place of 60%, with
+the synthesized area of run R19's netlist.
+
 Power
 -----
 
@@ -589,11 +618,25 @@ horizontal TopMetal2 over the whole L, joined to the partitions' TopMetal1
 pins. Supply enters at five TopMetal2 taps per rail on the west and south
 edges, none within 200 um of the notch.
 
-Metal fill follows the same ownership. A partition fills Metal1 to TopMetal1
-and leaves TopMetal2 empty, since the top's TopMetal2 straps cross it at a
-pitch that the partition does not know; the top fills TopMetal2 over the
-whole die, partitions included. A partition judged alone therefore has no
-TopMetal2 fill, and its TopMetal2 density is met only in the top's GDS.
+The top's TopMetal2 straps are 12 um wide and alternate between VDD and VSS
+every 38.22 um, so each net has a strap every 76.44 um, close to the 75.6 um
+of the TopMetal1 straps. The spacing is set by the partition. A partition
+judged alone must meet the kit's global TopMetal2 density of 25% (rule TM2.c),
+so it carries its own TopMetal2 fill, and leaves corridors free where the
+top's straps will cross it. The corridors lie at partition heights
+q/2 + j x 38.22 um, a set that is symmetric about q/2 and therefore the same
+in R0 and MX copies. Seventeen spacings make one partition and one snapped
+channel (619.92 + 29.82 = 649.74 um), so a strap grid that meets ``u_col1``'s
+corridors meets those of ``u_col2`` and ``u_col3`` too, and the column's rise of
+one spacing gives ``u_col0`` the same phase. The top's PDN stage checks that
+every strap over a partition lies on a corridor. With that phase each channel
+of the column lies midway between a VDD and a VSS strap. A strap along a
+channel's middle left the other net's TopMetal1 there with nothing to join,
+and pdngen stopped (PDN-0179).
+
+Other metal fill follows the same ownership. A partition fills Metal1 to
+TopMetal1, and TopMetal2 outside its corridors. The top fills its own area,
+and no layer over the partitions.
 
 Both levels fill Metal2 and Metal3 with smaller shapes than the kit's fill
 settings give (5 x 2 um at 1.2 um spacing): down to the 1 um minimum filler
