@@ -29,6 +29,12 @@ module tae_pitch_tracker (
     localparam [5:0] DIVISION_CYCLES = 6'd55;
 
     // INPUT REGISTERS
+    // The encoder pins are on the west edge, about 2.2 mm from the tracker.
+    // The encoder_pin_ registers are placed beside the pins, so the wire to
+    // the tracker starts at a flop and no longer shares the port's budget.
+    reg [15:0] encoder_pin_spin_count;
+    reg        encoder_pin_spin_index;
+    reg [23:0] encoder_pin_rad_count;
     reg [15:0] count_q;
     reg        index_q;
     reg [23:0] rad_q;
@@ -36,15 +42,21 @@ module tae_pitch_tracker (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count_q        <= 16'd0;
-            index_q        <= 1'b0;
-            rad_q          <= 24'd0;
-            count_previous <= 16'd0;
+            encoder_pin_spin_count <= 16'd0;
+            encoder_pin_spin_index <= 1'b0;
+            encoder_pin_rad_count  <= 24'd0;
+            count_q                <= 16'd0;
+            index_q                <= 1'b0;
+            rad_q                  <= 24'd0;
+            count_previous         <= 16'd0;
         end else begin
-            count_q        <= enc_spin_count;
-            index_q        <= enc_spin_index;
-            rad_q          <= enc_rad_count;
-            count_previous <= count_q;
+            encoder_pin_spin_count <= enc_spin_count;
+            encoder_pin_spin_index <= enc_spin_index;
+            encoder_pin_rad_count  <= enc_rad_count;
+            count_q                <= encoder_pin_spin_count;
+            index_q                <= encoder_pin_spin_index;
+            rad_q                  <= encoder_pin_rad_count;
+            count_previous         <= count_q;
         end
     end
 
@@ -325,13 +337,14 @@ module tae_pitch_tracker (
     // REVOLUTION DECISION
     // The operation is formed every cycle and registered into the stamp, and
     // the reference and track number follow one cycle after a bin 0 crossing.
-    // The travel is subtracted at the port, a cycle ahead, with the high half
-    // formed for either borrow of the low half. The reference it uses can lag
-    // by a cycle, which is harmless because bin 0 crossings are at least 4,096
-    // cycles apart. A negative travel is compared in one's complement against
-    // limits less one, which keeps the negation out of the path. PITCH is
-    // copied beside the decision and used one cycle later, which a write
-    // through the clock crossing cannot observe.
+    // The travel is subtracted from the pin register, a cycle ahead of rad_q,
+    // with the high half formed for either borrow of the low half. The
+    // reference it uses can lag by a cycle, which is harmless because bin 0
+    // crossings are at least 4,096 cycles apart. A negative travel is
+    // compared in one's complement against limits less one, which keeps the
+    // negation out of the path. PITCH is copied beside the decision and used
+    // one cycle later, which a write through the clock crossing cannot
+    // observe.
     reg [23:0] pitch_local;
     reg [11:0] travel_low;
     reg        travel_borrow;
@@ -364,7 +377,7 @@ module tae_pitch_tracker (
     assign suppress          = fast_previous | idle | bist_active;
     assign emit              = crossed & ~suppress;
     assign decide            = emit & (phi[23:12] == 12'd0);
-    assign travel_low_next   = {1'b0, enc_rad_count[11:0]} - {1'b0, rad_reference[11:0]};
+    assign travel_low_next   = {1'b0, encoder_pin_rad_count[11:0]} - {1'b0, rad_reference[11:0]};
     assign travel_high       = travel_borrow ? travel_high_less : travel_high_clear;
     assign travel            = {travel_high, travel_low};
     assign travel_folded     = travel[23] ? ~travel : travel;
@@ -402,8 +415,8 @@ module tae_pitch_tracker (
             three_half_pitch_less <= {1'b0, three_half_pitch} - 26'd1;
             travel_low            <= travel_low_next[11:0];
             travel_borrow         <= travel_low_next[12];
-            travel_high_clear     <= enc_rad_count[23:12] - rad_reference[23:12];
-            travel_high_less      <= enc_rad_count[23:12] + ~rad_reference[23:12];
+            travel_high_clear     <= encoder_pin_rad_count[23:12] - rad_reference[23:12];
+            travel_high_less      <= encoder_pin_rad_count[23:12] + ~rad_reference[23:12];
             rad_decided           <= rad_q;
             travel_positive       <= ~travel[23] & (travel != 24'd0);
             decided               <= decide;
