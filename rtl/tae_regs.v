@@ -64,10 +64,11 @@ module tae_regs #(
 
     localparam [31:0] DESIGN_ID = 32'h4D544145;
 
-    localparam [1:0] STATE_IDLE       = 2'd0;
-    localparam [1:0] STATE_COEF_READ  = 2'd1;
-    localparam [1:0] STATE_ZONE_GRANT = 2'd2;
-    localparam [1:0] STATE_ZONE_READ  = 2'd3;
+    localparam [2:0] STATE_IDLE       = 3'd0;
+    localparam [2:0] STATE_COEF_READ  = 3'd1;
+    localparam [2:0] STATE_ZONE_GRANT = 3'd2;
+    localparam [2:0] STATE_ZONE_READ  = 3'd3;
+    localparam [2:0] STATE_PLAIN_READ = 3'd4;
 
     // DECODE
     wire is_plain;
@@ -231,10 +232,22 @@ module tae_regs #(
     end
 
     // READ MULTIPLEXER
+    // The bridge's request flops are placed far from this block, so the read
+    // address is registered here and the multiplexer is read a cycle later.
+    // The bridge holds the address until its next request.
+    reg [9:0]  read_address;
     reg [31:0] plain_rdata;
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_address <= 10'd0;
+        end else begin
+            read_address <= request_address;
+        end
+    end
+
     always @(*) begin
-        case (request_address)
+        case (read_address)
             ADDRESS_ID:          plain_rdata = DESIGN_ID;
             ADDRESS_CTRL:        plain_rdata = {31'd0, idle};
             ADDRESS_STATUS:      plain_rdata = {22'd0, refused_flag, bist_active, idle_ready, align_flag, sample_miss, lost_track, overspeed};
@@ -258,7 +271,7 @@ module tae_regs #(
     end
 
     // ACCESS SEQUENCE
-    reg [1:0] state;
+    reg [2:0] state;
     reg [1:0] wait_count;
     reg [1:0] coef_lane;
     reg       read_pending;
@@ -294,8 +307,8 @@ module tae_regs #(
             case (state)
                 STATE_IDLE: begin
                     if (request_valid & is_plain) begin
-                        response_valid <= 1'b1;
-                        response_rdata <= request_write ? 32'd0 : plain_rdata;
+                        response_valid <= request_write;
+                        state          <= request_write ? STATE_IDLE : STATE_PLAIN_READ;
                     end else if (request_valid & is_coef) begin
                         cfg_sel[request_address[4:3]] <= 1'b1;
                         cfg_write                     <= request_write;
@@ -316,6 +329,12 @@ module tae_regs #(
                         response_valid <= 1'b1;
                         response_error <= 1'b1;
                     end
+                end
+
+                STATE_PLAIN_READ: begin
+                    response_valid <= 1'b1;
+                    response_rdata <= plain_rdata;
+                    state          <= STATE_IDLE;
                 end
 
                 // Coefficient on cfg_rdata two cycles after cfg_sel
