@@ -38,15 +38,19 @@ module tae_combiner (
     // ZONE PREFETCH
     // The zone word of the next track is read at its bin 0 stamp, well ahead
     // of the bin 0 that the partitions deliver about ten cycles later. A
-    // register access waits while the march owns the SRAM.
+    // register access waits while the march owns the SRAM. It also waits in
+    // the first cycle of clear, because the march takes the SRAM at the next
+    // edge, before a grant could pass the SRAM's input registers.
     reg         own_read;
     reg  [7:0]  own_address;
+    reg         own_read_sent;         // at the SRAM's input registers
     reg         own_read_delayed;
     reg         own_word_ready;
     reg  [15:0] prefetch_track;
     reg  [15:0] pending_track;
     reg  [31:0] pending_zone;
     reg  [31:0] threshold_word;        // capture flops at the SRAM pins
+    reg         clear_previous;
 
     wire        track_start;
     wire [15:0] shifted_track;
@@ -56,22 +60,26 @@ module tae_combiner (
     assign track_start   = ang_cross & (ang_bin == 12'd0) & (trk_op != OP_HOLD);
     assign shifted_track = trk_track >> zone_shift;
     assign zone_index    = (shifted_track[15:8] != 8'd0) ? 8'hFF : shifted_track[7:0];
-    assign zone_grant    = zone_request & ~own_read & ~bist_running;
+    assign zone_grant    = zone_request & ~own_read & ~bist_running & ~(clear & ~clear_previous);
     assign zone_rdata    = threshold_word;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             own_read         <= 1'b0;
             own_address      <= 8'd0;
+            own_read_sent    <= 1'b0;
             own_read_delayed <= 1'b0;
             own_word_ready   <= 1'b0;
             prefetch_track   <= 16'd0;
             pending_track    <= 16'd0;
             pending_zone     <= 32'd0;
+            clear_previous   <= 1'b0;
         end else begin
             own_read         <= track_start;
-            own_read_delayed <= own_read;
+            own_read_sent    <= own_read;
+            own_read_delayed <= own_read_sent;
             own_word_ready   <= own_read_delayed;
+            clear_previous   <= clear;
 
             if (track_start) begin
                 own_address    <= zone_index;
@@ -86,13 +94,30 @@ module tae_combiner (
     end
 
     // THRESHOLD SRAM
-    wire sram_enable;
-    wire sram_read;
-    wire sram_write;
+    // The register block is placed far from the SRAM, so every input of the
+    // SRAM is registered beside it and an access reaches the SRAM one cycle
+    // after its grant. The mask is constant and needs no register.
+    reg         sram_enable;
+    reg         sram_read;
+    reg         sram_write;
+    reg  [7:0]  sram_address;
+    reg  [31:0] sram_wdata;
 
-    assign sram_enable = own_read | zone_grant;
-    assign sram_read   = own_read | (zone_grant & ~zone_write);
-    assign sram_write  = zone_grant & zone_write;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sram_enable  <= 1'b0;
+            sram_read    <= 1'b0;
+            sram_write   <= 1'b0;
+            sram_address <= 8'd0;
+            sram_wdata   <= 32'd0;
+        end else begin
+            sram_enable  <= own_read | zone_grant;
+            sram_read    <= own_read | (zone_grant & ~zone_write);
+            sram_write   <= zone_grant & zone_write;
+            sram_address <= own_read ? own_address : zone_address;
+            sram_wdata   <= zone_wdata;
+        end
+    end
 
     tae_sram_256x32 u_threshold_sram (
         .clk       (clk),
@@ -100,8 +125,8 @@ module tae_combiner (
         .men       (sram_enable),
         .wen       (sram_write),
         .ren       (sram_read),
-        .addr      (own_read ? own_address : zone_address),
-        .din       (zone_wdata),
+        .addr      (sram_address),
+        .din       (sram_wdata),
         .bm        (32'hFFFFFFFF),
         .dout      (sram_dout),
         .bist_en   (bist_en),

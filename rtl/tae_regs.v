@@ -355,9 +355,10 @@ module tae_regs #(
                     end
                 end
 
-                // Zone word in the capture flops two cycles after the grant
+                // Zone word in the capture flops three cycles after the grant,
+                // since the SRAM's inputs are registered beside it
                 default: begin
-                    if (wait_count == 2'd1) begin
+                    if (wait_count == 2'd2) begin
                         response_valid <= 1'b1;
                         response_rdata <= zone_rdata;
                         state          <= STATE_IDLE;
