@@ -56,6 +56,11 @@ tracker is designed for changes at least 64 cycles apart. ``enc_spin_index``
 is high for one cycle at the index mark. ``enc_rad_count`` is read at each
 crossing into bin 0.
 
+The encoder inputs are registered beside their pins and again in the
+tracker. A sample is therefore stamped from the encoder values presented one
+cycle before it, and the stamp reaches the partitions four cycles after those
+encoder values.
+
 Events
 ~~~~~~
 
@@ -72,6 +77,23 @@ crosses to ``clk`` and back. ``paddr[1:0]`` is ignored and byte strobes are
 not supported. A transfer to an address that no register decodes ends with
 ``pslverr`` = 1, ``prdata`` = 0 and no effect. ``prdata`` is 0 outside a read's
 last cycle.
+
+With ``clk`` at 117.6 MHz and ``pclk`` at 50 MHz, and the link flushed, a
+transfer has the wait states below. The count depends on the phase of the two
+clocks only where a range is given. A ``ZONE`` access that meets the
+combiner's zone read waits a cycle more in the core, and one that meets a
+BIST run waits until the march has finished. The core cycles behind these
+counts are in the specification (Register access).
+
+===========================================  ===========
+transfer                                     wait states
+===========================================  ===========
+read or write of ``ID`` .. ``STEP``          7
+write to ``COEF`` or ``ZONE``                7
+read of ``COEF``                             8
+read of ``ZONE``                             8 or 9
+address not decoded                          7
+===========================================  ===========
 
 Partition ports
 ---------------

@@ -171,15 +171,16 @@ previous sample to the current one at which the bin's boundary lies::
 
 The stamp for cycle ``t`` holds ``ang_bin`` = ``phi(t)[23:12]``, ``ang_cross``,
 ``ang_weight`` = ``w``, ``ang_skip`` and, at a crossing into bin 0,
-``trk_op``. It reaches the partitions three cycles after the encoder ports
-(input register, stamp register, partition input register).
+``trk_op``. It reaches the partitions four cycles after the encoder ports
+(pin register, input register, stamp register, partition input register).
 
 Tracker timing
 ~~~~~~~~~~~~~~
 
 Cycle ``n`` is the interval after rising edge ``n``. The encoder ports
-presented in cycle ``n-1`` are registered at edge ``n``, and everything below
-uses the registered values of cycle ``n``.
+presented in cycle ``n-2`` are registered beside their pins at edge ``n-1``
+and again in the tracker at edge ``n``, and everything below uses the values
+of cycle ``n``.
 
 * ``phi(n) = phi(n-1) + s(n-1)``, where ``s(n-1)`` is the step held in cycle
   ``n-1``. After reset ``phi``, ``s`` and the reference are 0, and ``r`` is
@@ -197,7 +198,8 @@ uses the registered values of cycle ``n``.
   partitions' input registers at edge ``n+2``.
 * A sample presented at its port in cycle ``n-1`` is registered by its
   partition at edge ``n`` and delayed to meet the stamp of cycle ``n`` at edge
-  ``n+2``.
+  ``n+2``. That stamp comes from the encoder ports of cycle ``n-2``, so each
+  sample is stamped from the encoder counts presented one cycle before it.
 
 Overspeed and idle
 ~~~~~~~~~~~~~~~~~~
@@ -342,7 +344,9 @@ max-combine, row write        2       12, 13 (or 13, 14)
 
 The latency is 13 cycles for ``TAPS`` up to 8 and 14 cycles for ``TAPS`` from 9
 to 12, against the cap of 18, at every bin rate. The finished bin leaves the
-partition at the edge before the row write. ``tae_track_merge`` holds an
+partition at the edge before the row write. The encoder pin register does
+not change this latency, because it only moves the encoder counts one cycle
+ahead of the samples (see Tracker timing). ``tae_track_merge`` holds an
 assertion that ties each row write to its sample at this latency, and another
 that flags a read and a write on one SRAM port in one cycle.
 
@@ -359,7 +363,13 @@ four have one. The four heads must carry the same bin index; otherwise
 ``STATUS.ALIGN_ERR`` is set and the oldest heads are popped.
 
 The zone index is ``min(255, track >> ZONE_SHIFT)``. The 32-bit zone word is
-read from the threshold SRAM once per track into a register. Bits 15:0 are the
+read from the threshold SRAM once per track into a register. The read is
+started by the stamp of the bin 0 crossing that begins the track (any
+operation but HOLD). For a crossing in cycle ``n`` the combiner issues the
+read at edge ``n+2``, the SRAM's input registers take it at edge ``n+3``, the
+SRAM reads at edge ``n+4``, and the word is held for the track from edge
+``n+6``. The track's first bin reaches the combiner more than ten cycles
+after that, so events do not depend on this timing. Bits 15:0 are the
 threshold of collectors 0 and 1, and bits 31:16 that of collectors 2 and 3.
 Collector ``c`` is above threshold when ``g[c]`` is greater than its threshold.
 A bin is above threshold when any collector is.
@@ -420,6 +430,33 @@ bins that its collector delivers to the combiner.
 
 Partition registers (the filter coefficients) sit behind a 16-bit
 configuration bus from the core register block.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The APB bridge pops one request at a time from its FIFO and presents it to
+the register block, which answers with one response. With the request
+presented in ``clk`` cycle ``k``, the response is presented back to the bridge
+in the cycle below and pushed into the response FIFO at the next edge.
+
+==================================  ========================================
+access                              response in cycle
+==================================  ========================================
+write to ``ID`` .. ``STEP``         ``k+1``
+read of ``ID`` .. ``STEP``          ``k+2``, with the value of cycle ``k+1``
+write to ``COEF``                   ``k+1``
+read of ``COEF``                    ``k+4``
+write to ``ZONE``                   ``g+1``
+read of ``ZONE``                    ``g+4``
+address not decoded                 ``k+1``, with an error
+==================================  ========================================
+
+A write to ``ID`` .. ``STEP`` takes effect at edge ``k+1``. ``g`` is the
+cycle in which the combiner grants a ``ZONE`` access to the SRAM, ``k+1`` at
+the earliest. The grant waits a cycle for the combiner's own zone read, and
+it waits from the first cycle of a BIST run until the march has finished. A
+``ZONE`` write reaches the SRAM at edge ``g+2``, and a read takes the word
+that the SRAM reads at that edge.
 
 Test
 ----
@@ -672,3 +709,30 @@ and the capture flops stand at the SRAM's pins.
 
 Cross-domain paths are bounded with ``set_max_delay -ignore_clock_latency``
 of at most 8 ns and have no hold check.
+
+Long wires at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed top of run R19 missed setup on three wires between blocks that
+are placed far apart. Each wire shared its cycle with a port's input budget
+or with the logic at its ends, so we added a register at one end of each, at
+the cost of a cycle:
+
+* The encoder pins are on the west edge, about 2.2 mm from the tracker, and
+  the tracker subtracted the radial travel straight from ``enc_rad_count``
+  (-1.101 ns to ``travel_borrow``). The encoder counts are now registered
+  beside the pins in the ``encoder_pin_*`` registers, which the floorplan
+  places by name, and the tracker reads only registered counts. This costs
+  one cycle from the encoders to the stamp (see Tracker timing).
+* The register block decoded a request and formed its read multiplexer in the
+  cycle in which the request left the APB bridge's FIFO, and the two blocks
+  are far apart (-1.398 ns from ``request_address`` to ``response_rdata``).
+  The read address is now registered in the register block and the
+  multiplexer is read a cycle later, which adds a cycle to a read of ``ID`` to
+  ``STEP`` (see Register access).
+* The threshold SRAM took its enable, write enable, address and data from the
+  register block through the combiner's arbitration (-1.300 ns from
+  ``zone_request`` to ``A_WEN``). These inputs are now registered beside the
+  SRAM, for the combiner's own zone read too, so every access reaches the SRAM
+  a cycle after its grant. A ``ZONE`` read and the zone prefetch each take one
+  more cycle (see Combiner). The mask input is constant and has no register.
