@@ -1,0 +1,272 @@
+Mocoa-TAE integration notes
+===========================
+
+``mocoa_tae`` is delivered to the chip as one hard block in IHP SG13G2. It
+holds the four ``tae_collector`` partitions, its own logic and two SRAMs, and
+runs its core at 117.6 MHz (8.503 ns). The block is an L: the northeast
+quarter of its bounding box belongs to the capture block, which sits in the
+notch and drives the sample ports on the notch's two edges. The behaviour,
+budgets and their derivations stand in the specification and the interface
+description, which we cite by section.
+
+The floorplan is being reworked. Where a figure is given, it comes from the
+run named beside it, and the rules below are those that the flow scripts
+apply today.
+
+Outline and notch
+-----------------
+
+The outline follows the specification (Floorplan, Top). The partitions form
+a column on the west and one more copy on the south, and the width and height
+are::
+
+   W = 2 (p + margin + w_e)
+   H = 3 q + 2 x 30 + 2 margin
+
+The notch is the quarter with x >= W/2 and y >= H/2. The flow gives it no
+rows, cells, wires or pins, obstructs it on Metal1 to TopMetal2, and removes
+any fill within 1 um of it.
+
+=============================  ==========================================  =====
+item                           figure                                      run
+=============================  ==========================================  =====
+bounding box W x H             3748.80 x 1988.28 um                        R19
+notch                          x >= 1874.40 um, y >= 994.14 um             R19
+L area                         5,590,248 um2                               R19
+partition p x q                1662.72 x 619.92 um                         R19
+partitions (lower left)        u_col1 (32.34, 32.55) R0, u_col2            R19
+                               (32.34, 682.29) MX, u_col3 (32.34,
+                               1332.03) MX, u_col0 (1725.06, 0.21) R0
+=============================  ==========================================  =====
+
+The GDS carries the L as its boundary (prBoundary, 189/0). The only drawn
+shapes past the L are 0.24 um of the row-end cells' NWell and pSD at the
+notch's west edge (R19), which the chip must allow for or we must cut back.
+The LEF from ``make handoff`` gives the bounding box as the block's size and
+obstructs every layer that the block uses over the whole box, notch included,
+so the chip's floorplan must take the notch from the outline and not from the
+LEF.
+
+Pins
+----
+
+Signal pins are grouped by interface in ``flow/scripts/top_ports.tcl`` and
+placed by ``flow/scripts/top_pins.tcl``. Pins on an upright edge stand in
+pairs, Metal3 and Metal5 on one 0.42 um track, each 1.0 x 0.2 um. Pins on a
+level edge take every second Metal4 track (0.96 um), each 0.2 x 1.0 um.
+Every pin reaches 1 um in from its edge.
+
+============  ==========================================  ================  ========================================  ==========================
+group         ports                                       edge              place                                     span (R19)
+============  ==========================================  ================  ========================================  ==========================
+control       ``clk``, ``rst_n``, ``enc_*``               west              mouth of the channel between u_col1 and   y 662.66 to 671.68 um
+                                                                            u_col2, centred with JTAG
+JTAG          ``tck``, ``trst_n``, ``tms``, ``tdi``,      west              after control, same mouth                 y 671.48 to 672.52 um
+              ``tdo``
+APB           ``pclk``, ``presetn``, ``p*``               west              mouth of the channel between u_col2 and   y 1306.52 to 1323.94 um
+                                                                            u_col3, centred with test
+test          ``test_mode``, ``scan_en``, ``scan_in``,    west              after APB, same mouth                     y 1323.74 to 1327.72 um
+              ``scan_out``
+events        ``evt_*``                                   south             centred in the gap east of u_col0         x 3536.54 to 3599.14 um
+collector 1   ``smp1_*``                                  notch, south      from 10 um east of the notch's corner     x 1884.38 to 1899.94 um
+                                                          facing
+collector 0   ``smp0_*``                                  notch, south      ending 10 um west of u_col0's east edge   x 3361.82 to 3377.38 um
+                                                          facing
+collector 2   ``smp2_*``                                  notch, west       from 10 um above the notch's corner       y 1004.12 to 1007.68 um
+                                                          facing
+collector 3   ``smp3_*``                                  notch, west       centred level with u_col3's pin group     y 1365.74 to 1369.30 um
+                                                          facing
+============  ==========================================  ================  ========================================  ==========================
+
+The encoders and ``clk`` share the lower channel because they have the
+tightest budgets, and the test pins sit in the upper one because the lower
+channel's mouths overflowed with them (R11).
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V, and the SRAMs' array
+supply is joined to ``VDD`` inside. The chip feeds it at five TopMetal2 taps
+per rail, each a 20 um length of a 12 um strap. Three taps stand at the west
+edge level with the centres of u_col1, u_col2 and u_col3, and two on the
+lowest straps under the centres of u_col1 and u_col0. No tap lies within
+200 um of the notch.
+
+====  ==================================================================  =====
+rail  tap centres (um)                                                    run
+====  ==================================================================  =====
+VDD   (10.0, 350.2), (10.0, 955.0), (10.0, 1635.4), (863.7, 47.8),        R19
+      (2556.42, 47.8)
+VSS   (10.0, 312.4), (10.0, 992.8), (10.0, 1673.2), (863.7, 10.0),        R19
+      (2556.42, 10.0)
+====  ==================================================================  =====
+
+The grid layers are given in the specification (Power). In short, each
+partition brings its grid up to TopMetal1 pins, and the top adds Metal1
+rails and TopMetal1 straps (2.2 um at 75.6 um) in the strip and channels,
+Metal5 over its SRAMs and horizontal TopMetal2 straps (12 um at 75.6 um)
+over the whole L. Signals use Metal1 to Metal5, so the chip may route
+nothing over the block.
+
+The drop limit is 2% of the supply at 1.25 times peak power for both levels
+together. ``make check-ir`` adds each level's worst drop from its own
+sign-off, with the taps as ideal sources. On R19 it gives 1.452% on VDD and
+1.299% on VSS. These are estimates, because power is taken at the typical
+corner from the SRAMs' views, and each partition counts at the top with the
+28.1 mW of its own run. Any drop in the chip's grid before the taps comes on
+top of them.
+
+Keep-out at the capture block
+-----------------------------
+
+Neither the specification nor the flow defines a keep-out for the capture
+block's analog ring. The block's cells, routes and sample pins reach the
+notch's edges, and only its fill stays 1 um back. The sample pin groups of
+all four collectors stand on those edges. A keep-out width must be agreed with the
+capture block, and the floorplan must then move the notch's edge or the ring
+must leave room for the sample pins. This is an open item.
+
+Clocks
+------
+
+All three clocks enter on the west edge, each through a single pin: ``clk``
+on Metal3 at y 662.76 um, ``tck`` on Metal5 at y 671.58 um and ``pclk`` on
+Metal3 at y 1309.14 um (R19). The SDC assumes a ``sg13g2_buf_4`` driving
+each clock. The block's trees are built inside, so the chip sees each clock
+pin as a sink with the insertion delay below, taken as the mean arrival at
+the port registers in the top's sign-off.
+
+=========================  ======  =======  ======  ===========================
+clock pin                  slow    typical  fast    run
+=========================  ======  =======  ======  ===========================
+``clk``                    2.452   1.683    1.228   R19 top sign-off
+``pclk``                   1.495   1.002    0.718   R19 top sign-off
+``tck``                    0.947   0.615    0.425   R19 top sign-off
+partition ``clk`` pin      1.704   1.092    0.750   R19 partition sign-off
+=========================  ======  =======  ======  ===========================
+
+Figures are in ns. The spread of ``clk`` over its port registers is 0.653 ns
+at the slow corner against the 0.5 ns limit (R19), an open item below. The
+top's timing views carry these latencies in their arcs and are written
+without the clock ports' driving cell.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's port
+registers (``at_mean_arrival`` in the SDC), and not from the clock pin. The
+budgets of the samples, encoders, events and APB are in the specification
+(Timing budgets). The others, and the drivers and loads that the sign-off
+assumes, are set in ``flow/sdc/mocoa_tae.sdc``:
+
+=========================================  =====  ==============  ======  =====
+ports                                      clock  outside         driver  load
+=========================================  =====  ==============  ======  =====
+``tms``, ``tdi``                           tck    10.0 ns in      buf_2   -
+``tdo`` (falling edge of ``tck``)          tck    10.0 ns out     -       20 fF
+``test_mode``, ``scan_en``, ``scan_in``    clk    2.0 ns in       buf_2   -
+``scan_out``                               clk    2.0 ns out      -       20 fF
+``evt_data``, ``evt_valid``                clk    as specified    -       40 fF
+``prdata``, ``pready``, ``pslverr``        pclk   as specified    -       20 fF
+other data inputs                                 as specified    buf_2   -
+``rst_n``, ``presetn``, ``trst_n``                8.0 ns at most  buf_2   -
+=========================================  =====  ==============  ======  =====
+
+The resets are asserted asynchronously, and their release is bounded by
+``set_max_delay`` rather than timed to an edge. In shift mode the tester
+drives ``clk``, ``pclk`` and ``tck`` together at 25 MHz, and the functional
+ports keep their budgets.
+
+Reset and mode sequences
+------------------------
+
+The sequences are specified in the specification (Clocks and resets, Reset
+of one domain alone, APB link flush, Modes, Scan, Memory BIST) and the
+interface description (Where requests meet). For the chip's start-up:
+
+- Hold ``rst_n``, ``presetn`` and ``trst_n`` low with the clocks running.
+  Each reset is released through a two-flop synchronizer in its own domain.
+- Release them in any order. The partitions leave reset at the second
+  ``clk`` edge after ``rst_n`` rises, and the TAP leaves Test-Logic-Reset
+  from the third ``tck`` edge after ``trst_n`` rises. The APB link flushes
+  once ``rst_n`` and ``presetn`` are both high, and a transfer waits for it.
+- ``CTRL.IDLE`` is set after reset. Software writes every ``ZONE`` word that
+  its tracks use, since the threshold SRAM is not cleared, and then clears
+  ``IDLE``.
+- Memory BIST runs through the TAP and starts only while
+  ``STATUS.IDLE_READY`` is high.
+- For scan test, ``test_mode`` is held high for the whole test and
+  ``scan_en`` toggles between shift and capture.
+
+Density in the chip
+-------------------
+
+Over the L, the block's global densities pass (R19: Activ 35.6%, Metal1 to
+Metal5 37.7% to 41.4%, TopMetal2 50.3%). The kit's 800 x 800 um windows that
+cover the notch fail in the block's own DRC, because the deck divides each
+window's shapes by the whole window, notch included (R19: AFil.g2 6, M1Fil.h
+6, M2Fil.h 10, M3Fil.h 6, M4Fil.h 6, M5Fil.h 5). In the window from
+(2000, 800) to (2800, 1600) um, Metal1 covers 9.1% of the window and 37.6%
+of its part in the L. These 39 windows can be judged only in the chip's GDS,
+with the capture block in the notch. The partition's TopMetal2 density
+(TM2.c) is met only in the top's GDS, where the top fills that layer over
+the partitions.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers, for each level, the filled GDS (the top's with the
+partitions merged), the LEF, Liberty at the slow, typical and fast corners,
+the final netlist, SPEF for each corner and the SDC of each mode into
+``build/handoff/``, with ``manifest.tsv`` (file, level, kind, corner, mode,
+bytes, sha256). The manifest is written only when every view is there and
+not empty, and every signal pin of each LEF has antenna figures. The SPEF
+files are sign-off's extraction at each corner, taken only from a sign-off
+run of the same GDS.
+
+Note that the mode SDC files source their level's base SDC by its path in
+the project, and the base SDC sources the sign-off tool's ``sdc.tcl`` for
+``at_mean_arrival``. The chip's timing must replace that reference with the
+clock and reference pin that it gives.
+
+Open items
+----------
+
+Every row of the sign-off's pending list, with what stands in for it today,
+and the open items of integration itself. The figures are R19's.
+
+=======================================  ===========================================  ================================
+item                                     state                                        stand-in
+=======================================  ===========================================  ================================
+``tae_collector:slack:setup/*``          -0.028 ns on one endpoint at slow            none
+``tae_collector:antenna:nets``           one net, ratio 298 against 200               none
+``tae_collector:drc:rule/TM2.c``         TopMetal2 density fails in the partition     the top's DRC, whose global
+                                         alone                                        TopMetal2 density passes
+``tae_collector:record``                 last record R09d                             none
+``mocoa_tae:slack:*``                    setup -1.398 ns (93 endpoints), shift        none
+                                         recovery -0.254 ns
+``top_flat``                             ``check-flat`` fails the same setup paths    none
+``mocoa_tae:electrical:*``               slew 2.774 ns, capacitance 752.8 fF          none
+``mocoa_tae:clocks:*``                   ``clk`` port skew 0.653 ns, clock-pin slew   none
+                                         386 ps
+``top_route``, ``mocoa_tae:routing:*``   1,559 router violations, 212 shorts at the   none
+                                         channel mouths
+``mocoa_tae:lvs:*``                      21 shorts, and the partition's own           none
+                                         sign-off is not a pass
+``mocoa_tae:drc:*``                      39 notch windows, 59 spacing markers at the  the chip's DRC for the windows
+                                         route's shorts, 2 NW.b1
+``mocoa_tae:drc:rule/metal1_pin_``       ``tool:`` row, 16,384 markers inside the     ``make check-offgrid``
+``Offgrid``                              kit's SRAMs in the partitions' GDS
+``top_layout``                           utilization 51.1% against 52%, spare         none
+                                         distance 1,057.5 um
+``mocoa_tae:mutants:all``                23 of 30 caught against 26                   none
+``mocoa_tae:record``                     no run of the top recorded                   none
+partition LEF antenna figures            none on its 130 pins, so ``make handoff``    none
+                                         fails and the top's antenna check skips
+                                         the partitions' inputs
+summed IR drop                           within the limit on estimated power          ``make check-ir``
+keep-out for the analog ring             not defined                                  none
+=======================================  ===========================================  ================================
+
+The top's route, DRC and sign-off have not been run since the rows were cut
+round the top's SRAMs (R20h), so every top figure here is R19's.
