@@ -15,8 +15,8 @@ gds = "$top/6_final.gds"
 # The chip grid feeds the top only at the TopMetal2 pins that top_pdn.tcl
 # places, three on the west edge and two on the south edge for each rail.
 [power]
-sources.VDD = [["TopMetal2", 10.0, 350.2], ["TopMetal2", 10.0, 955.0], ["TopMetal2", 10.0, 1635.4], ["TopMetal2", 863.7, 47.8], ["TopMetal2", 2556.42, 47.8]]
-sources.VSS = [["TopMetal2", 10.0, 312.4], ["TopMetal2", 10.0, 992.8], ["TopMetal2", 10.0, 1673.2], ["TopMetal2", 863.7, 10.0], ["TopMetal2", 2556.42, 10.0]]
+sources.VDD = [["TopMetal2", 10.0, 386.61], ["TopMetal2", 10.0, 998.13], ["TopMetal2", 10.0, 1686.09], ["TopMetal2", 869.58, 80.85], ["TopMetal2", 2562.3, 80.85]]
+sources.VSS = [["TopMetal2", 10.0, 348.39], ["TopMetal2", 10.0, 1036.35], ["TopMetal2", 10.0, 1647.87], ["TopMetal2", 869.58, 42.63], ["TopMetal2", 2562.3, 42.63]]
 
 # MACROS
 [[macro]]
@@ -60,6 +60,15 @@ driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = ["rst_n", "presetn", "trst_n"]
+modes = ["func", "bist"]
+driver = "sg13g2_buf_2"
+
+# In shift the reset synchronizers are bypassed and the tester drives the
+# resets from its common clock, like the scan controls.
+[[timing.port]]
+name = ["rst_n", "presetn", "trst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
