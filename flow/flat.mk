@@ -49,13 +49,13 @@ flat_spef_key = $(or $(FLAT_SPEF_KEY_$(1)),$(1))
 flat_libs = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_$(FLAT_CELL_VIEW_$(1)).lib \
 	$(foreach sram,$(FLAT_SRAMS),$(FLAT_SRAM_DIR)/lib/$(sram)_$(FLAT_SRAM_VIEW_$(1)).lib)
 
-.PHONY: check-flat check-flat-fault flat-dev
+.PHONY: check-flat check-flat-fault check-flat-scan-fault flat-dev
 
 # RUNS
 # Arguments: mode, corner. The script exits with 2 on a timing or annotation
 # failure. Any other failure to finish is an error of the run.
 define flat_run
-	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call flat_libs,$(2))" \
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call flat_libs,$(2))" $(if $(FLAT_SDC_EXTRA),FLAT_SDC_EXTRA=$(FLAT_SDC_EXTRA)) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$(call flat_spef_key,$(2)),$(FLAT_TOP_SPEF)) \
 	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(subst %,$(call flat_spef_key,$(2)),$(FLAT_PARTITION_SPEF)) \
 	FLAT_REPORT=$(FLAT_OUT)/$(1)_$(2).rpt FLAT_SUMMARY=$(FLAT_OUT)/summary.txt \
@@ -117,3 +117,13 @@ check-flat-fault: $(FLAT_INPUTS)
 	grep -E '^flat func slow setup: .*FAIL.* [1-9][0-9]* (unannotated|partially annotated) drivers' $(FLAT_FAULT)/check.log
 	grep -m 3 -E '^(unannotated|partial) .*u_col3/' $(FLAT_FAULT)/run/func_slow.rpt
 	@echo "check-flat fails on the planted fault"
+
+# A scan_en budget of 39 ns of the tester's 40 ns period must fail the shift
+# run on scan_en's own setup slack.
+check-flat-scan-fault: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_FAULT)
+	echo 'set_input_delay -clock clk -max 39.0 [get_ports scan_en]' > $(FLAT_FAULT)/scan_en.sdc
+	! $(MAKE) --no-print-directory check-flat FLAT_INPUTS= FLAT_OUT=$(FLAT_FAULT)/scan_run FLAT_MODES=shift FLAT_CORNERS=slow \
+		FLAT_SDC_EXTRA=$(CURDIR)/$(FLAT_FAULT)/scan_en.sdc > $(FLAT_FAULT)/scan_check.log 2>&1
+	grep -E '^flat shift slow setup: .*FAIL.*scan_en setup slack -' $(FLAT_FAULT)/scan_check.log
+	@echo "check-flat fails on the planted scan_en budget"

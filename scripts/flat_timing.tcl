@@ -67,6 +67,9 @@ read_checked parasitics {
 set ::clock_tree_built 1
 set sdc flow/sdc/mocoa_tae_$mode.sdc
 read_checked $sdc {read_sdc $sdc}
+if {[info exists ::env(FLAT_SDC_EXTRA)]} {
+    read_checked $::env(FLAT_SDC_EXTRA) {read_sdc $::env(FLAT_SDC_EXTRA)}
+}
 set_propagated_clock [all_clocks]
 
 # SLACK
