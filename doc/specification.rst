@@ -584,14 +584,14 @@ is raised until the pins beyond those 86 face the strip directly. With the
 pins two tracks apart that takes 34.02 um. The rise is then rounded up to one
 TopMetal2 strap spacing, 38.22 um (see Power), so that the straps cross
 ``u_col0`` at the same partition heights as the column's copies. The rise
-sets the margin west of and under the column. Above the column the margin is
+sets the margin under the column. West of and above the column the margin is
 25.2 um, and the rows in the margin under the column are removed, since it
 takes no cells and would otherwise need a supply strap of its own. The gap along the column (``w_e``) is sized for the nets
 that run in it (``u_col3``'s interface, APB and test, and collector 2's samples)
 at 70% track use. The outline is solved at RTL freeze from the synthesized areas of
 both levels, the partition's 53% and gaps at their routing minimum::
 
-   W = 2 (p + margin + w_e)
+   W = 2 (p + west margin + w_e)
    H = 3 q + 2 x 30 + margin + top margin
 
 The bounding box W H may not exceed 7,430,000 um2, which is 52% utilization
@@ -630,16 +630,20 @@ Outline with spread partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the partition's pins two tracks apart the rise is 38.22 um (34.02 um for
-the pins, rounded up to the strap spacing), and the top margin 25.2 um. The
-floorplan of run R21 gives::
+the pins, rounded up to the strap spacing). The margin under the column is
+the rise, and west of and above the column it is 25.2 um, which the row grid
+and the channels' snaps make 30.45 um above. With the top's cells after
+routing in run R19 (604,594 um2), 52% of the free core is reached at
+W = 3730.56 um, so the bounding box is held to 7,417,500 um2, below the
+limit of 7,430,000 um2. The floorplan of run R23 gives::
 
    H = 3 x 619.92 + 60 + 38.22 + 25.20 = 1983.18, 1988.28 um on the row grid
-   W = 2 (1662.72 + 38.22 + 167.22)   = 3736.32 um (site grid)
-   W H = 7,428,809 um2
+   W = 2 (1662.72 + 25.20 + 177.36)   = 3730.56 um (site grid)
+   W H = 7,417,398 um2
 
-The placeable gap would be 177.01 um. Within the outline limit it is 167.22 um,
-so the top's cells fill the placeable regions to 61.8% in place of 60%, with
-the synthesized area of run R19's netlist.
+The placeable gap would be 185.31 um with the synthesized cells of the
+registered long wires (479,395 um2). Within the outline it is 177.36 um, so
+the top's cells fill the placeable regions to 61.4% in place of 60%.
 
 Power
 -----

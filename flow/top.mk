@@ -34,8 +34,11 @@ export TOP_UTILIZATION_TARGET = 52
 export TOP_GROWTH = 1.3
 export TOP_PLACE_UTIL = 0.60
 
-# The largest bounding box that the outline may take (um2).
-export TOP_DIE_AREA = 7430000
+# The largest bounding box that the outline may take (um2). The locked goal
+# is 7,430,000 um2. At H = 1988.28 um the top's cells after routing in R19
+# (604,594 um2) fill 52% of the free core at W = 3730.56 um, so the box is
+# held to that.
+export TOP_DIE_AREA = 7417500
 
 # KEEP-OUTS
 # soft: soft blockages in the channels only. hard: no cells in the channels or
@@ -56,10 +59,14 @@ export TOP_PLACE_DENSITY ?= 0.60
 export TOP_PLACE_TIMING ?= 0
 
 # REPAIR
-# Setup margin (ns), slew and capacitance margins (%).
+# Setup margin (ns), slew and capacitance margins (%), and the longest wire
+# (um) that repair leaves without a repeater. The top's nets cross up to
+# 2.2 mm, and R19 left slews up to 2.774 ns and loads up to 752.8 fF on them.
+# 400 um is the spacing of the clock trunk's buffers (Clock trees).
 export TOP_SETUP_MARGIN = 0.05
 export TOP_SLEW_MARGIN = 20
 export TOP_CAP_MARGIN = 20
+export TOP_MAX_WIRE = 400
 
 # CLOCK TREE
 # Sink clusters span at most this many um, and tree buffers stand this far
@@ -83,7 +90,7 @@ TOP_ECO = SETUP_MARGIN=0.05 HOLD_MARGIN=0.02 SLEW_MARGIN=10 CAP_MARGIN=10 GRT_MA
 export TOP_CHAINS = 8
 export TOP_LOCKUP_CELL = sg13g2_dllrq_1
 
-.PHONY: top-synth top-floorplan top-place top-route top-gds check-floorplan check-floorplan-fault
+.PHONY: top-synth top-floorplan top-place top-route top-gds check-floorplan check-floorplan-fault check-corridor-fault
 
 # SYNTHESIS
 # The partition's views come from its own flow (make collector-abstract).
@@ -160,8 +167,8 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 2_5_pdn_settings = $(TOP_SUPPLY_TAPS) $(TOP_TAP_KEEPOUT) $(TM2_STRAP_WIDTH) $(TM2_STRAP_SPACING)
 3_1_global_place_settings = $(TOP_PLACE_DENSITY) $(TOP_PLACE_TIMING) $(TOP_KEEPOUT)
 3_2_scan_stitch_settings = $(TOP_CHAINS) $(TOP_LOCKUP_CELL)
-3_3_repair_settings = $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_CAP_MARGIN)
-4_1_cts_settings = $(TOP_CTS_DIAMETER) $(TOP_CTS_DISTANCE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
+3_3_repair_settings = $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_CAP_MARGIN) $(TOP_MAX_WIRE)
+4_1_cts_settings = $(TOP_CTS_DIAMETER) $(TOP_CTS_DISTANCE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MAX_WIRE)
 5_1_grt_env = $(TOP_GRT)
 5_1_grt_settings = $(TOP_GRT)
 5_3_eco_env = $(TOP_ECO)
@@ -250,3 +257,14 @@ check-floorplan-fault: $(TOP_DIR)/3_4_detail_place.odb $(COLLECTOR_PLACED)
 	grep "^FAIL u_col2 orientation" $(TOP_DIR)/fault/check.log
 	grep "^FAIL evt_data\[0\] side" $(TOP_DIR)/fault/check.log
 	@echo "check-floorplan fails on the planted faults"
+
+# CORRIDOR FAULT
+# At a strap spacing of 38.0 um in place of 38.22 the column's period is no
+# longer a whole number of spacings, so the grid stage must stop on a strap
+# off a partition's corridors.
+check-corridor-fault: $(TOP_DIR)/2_4_scan.odb
+	@mkdir -p $(TOP_DIR)/faults
+	! TOP_IN=$< TOP_OUT=$(TOP_DIR)/faults/corridor.odb TM2_STRAP_SPACING=38.0 \
+	$(TOP_OPENROAD) $(TOP_SCRIPTS)/top_pdn.tcl > $(TOP_DIR)/faults/corridor.log 2>&1
+	grep "off its corridors" $(TOP_DIR)/faults/corridor.log
+	@echo "the grid stage fails on straps off the corridors"

@@ -133,7 +133,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN)
 detailed_placement -max_displacement {1000 1000}

@@ -44,14 +44,15 @@ set rise [expr {ceil($rise / $strap_spacing - 1e-6) * $strap_spacing}]
 puts $report "column rise              [format %.2f $rise] um, a multiple of the [format %.2f $strap_spacing] um strap spacing"
 
 # MARGIN
-# u_col0 stands the rise below the column, so the margin west of and under the
-# column is at least the rise to keep u_col0 inside the die. Above the column
-# the margin stays TOP_MARGIN.
+# u_col0 stands the rise below the column, so the margin under the column is
+# at least the rise to keep u_col0 inside the die. West of and above the
+# column the margin stays TOP_MARGIN.
 set top_margin $margin
+set west_margin $margin
 if {$rise > $margin} {
     set margin $rise
 }
-puts $report "margin                   [format %.2f $margin] um, [format %.2f $top_margin] um above the column"
+puts $report "margin                   [format %.2f $margin] um under the column, [format %.2f $west_margin] um west of it and [format %.2f $top_margin] um above it"
 
 # GAP ALONG THE COLUMN
 # u_col3's interface, the west-edge ports of the upper channel and collector 2's
@@ -89,7 +90,7 @@ puts $report "top cells                [format %.0f $cell_area] um2 with scan, p
 set target [expr {$::env(TOP_UTILIZATION_TARGET) / 100.0}]
 set half_height [expr {ceil((3 * $q + 2 * $channel + $margin + $top_margin) / 2.0 / 3.78) * 3.78}]
 set height [expr {2 * $half_height}]
-set filled_gap [expr {($cell_area / $target + $macro_area) / (1.5 * $height) - $p - $margin}]
+set filled_gap [expr {($cell_area / $target + $macro_area) / (1.5 * $height) - $p - $west_margin}]
 puts $report "gap w_e at [format %.0f [expr {100 * $target}]]%           [format %.2f $filled_gap] um"
 if {$filled_gap > $gap} {
     set gap [expr {ceil($filled_gap / 0.48) * 0.48}]
@@ -101,7 +102,7 @@ if {$filled_gap > $gap} {
 # and repair is the synthesized area times TOP_GROWTH, and it must fill those
 # regions to no more than TOP_PLACE_UTIL. With a the strip's height, b the
 # gap's height along the notch and c u_col0's top, the placeable area is
-#   w_e (2a + b + 2c) + (p + margin) a + (margin - channel) c - SRAMs
+#   w_e (2a + b + 2c) + (p + m) a + (m - channel) c, with m the west margin, - SRAMs
 if {$::env(TOP_KEEPOUT) in {hard place}} {
     set sram_area [expr {$macro_area - 4.0 * $p * $q}]
     set u0_top [expr {$margin - $rise + $q}]
@@ -109,7 +110,7 @@ if {$::env(TOP_KEEPOUT) in {hard place}} {
     set b [expr {$height - $half_height}]
     set c $u0_top
     set needed [expr {$cell_area * $::env(TOP_GROWTH) / $::env(TOP_PLACE_UTIL)}]
-    set placed_gap [expr {($needed + $sram_area - ($p + $margin) * $a - ($margin - $channel) * $c) / (2 * $a + $b + 2 * $c)}]
+    set placed_gap [expr {($needed + $sram_area - ($p + $west_margin) * $a - ($west_margin - $channel) * $c) / (2 * $a + $b + 2 * $c)}]
     puts $report "gap w_e placeable        [format %.2f $placed_gap] um for [format %.0f $needed] um2 at [format %.0f [expr {100 * $::env(TOP_PLACE_UTIL)}]]% after x$::env(TOP_GROWTH) growth"
     if {$placed_gap > $gap} {
         set gap [expr {ceil($placed_gap / 0.48) * 0.48}]
@@ -121,7 +122,7 @@ if {$::env(TOP_KEEPOUT) in {hard place}} {
 # gap would pass it, the gap is the widest within it, and the placeable
 # regions are filled more densely than TOP_PLACE_UTIL.
 set half_width_limit [expr {floor($::env(TOP_DIE_AREA) / $height / 2.0 / 0.48) * 0.48}]
-set gap_limit [expr {$half_width_limit - $p - $margin}]
+set gap_limit [expr {$half_width_limit - $p - $west_margin}]
 puts $report "gap w_e within outline   [format %.2f $gap_limit] um for W H <= $::env(TOP_DIE_AREA) um2"
 if {$gap > $gap_limit} {
     set gap $gap_limit
@@ -130,13 +131,13 @@ if {$gap < ceil($gap_nets / $use / 2.0) * 0.48} {
     error "gap w_e of [format %.2f $gap] um is below its routing minimum"
 }
 if {[info exists needed]} {
-    set placeable [expr {$gap * (2 * $a + $b + 2 * $c) + ($p + $margin) * $a + ($margin - $channel) * $c - $sram_area}]
+    set placeable [expr {$gap * (2 * $a + $b + 2 * $c) + ($p + $west_margin) * $a + ($west_margin - $channel) * $c - $sram_area}]
     puts $report "placeable utilization    [format %.1f [expr {100 * $needed * $::env(TOP_PLACE_UTIL) / $placeable}]]% of [format %.0f $placeable] um2"
 }
-set half_width [expr {ceil(($p + $margin + $gap) / 0.48) * 0.48}]
+set half_width [expr {ceil(($p + $west_margin + $gap) / 0.48) * 0.48}]
 set width [expr {2 * $half_width}]
 puts $report "outline W x H            [format %.2f $width] x [format %.2f $height] um"
-puts $report "  W = 2 (p + margin + w_e) = 2 ([format %.2f $p] + [format %.2f $margin] + [format %.2f $gap]), to the site grid"
+puts $report "  W = 2 (p + west margin + w_e) = 2 ([format %.2f $p] + [format %.2f $west_margin] + [format %.2f $gap]), to the site grid"
 puts $report "  H = 3 q + 2 x [format %.0f $channel] + margin + top margin = 3 x [format %.2f $q] + [format %.0f [expr {2 * $channel}]] + [format %.2f $margin] + [format %.2f $top_margin], to the row grid"
 set free_area [expr {0.75 * $width * $height - $macro_area}]
 puts $report "planned utilization      [format %.1f [expr {100 * $cell_area / $free_area}]]% of [format %.0f $free_area] um2"
@@ -144,7 +145,7 @@ puts $report "planned utilization      [format %.1f [expr {100 * $cell_area / $f
 # GAP EAST OF U_COL0
 set event_ports [llength [group_ports $block {evt_*}]]
 set east_nets [expr {$collector_nets + $event_ports}]
-set east_gap [expr {$width - ($margin + $p + $channel + $p)}]
+set east_gap [expr {$width - ($west_margin + $p + $channel + $p)}]
 set east_need [expr {ceil($east_nets / $use / 2.0) * 0.48}]
 puts $report "gap g                    [format %.2f $east_gap] um, $east_nets nets need [format %.2f $east_need] um"
 if {$east_gap < $east_need} {
@@ -188,5 +189,6 @@ puts $report "notch                    x >= [format %.2f $half_width], y >= [for
 close $report
 odb::dbDoubleProperty_create $block column_rise $rise
 odb::dbDoubleProperty_create $block margin $margin
+odb::dbDoubleProperty_create $block west_margin $west_margin
 odb::dbDoubleProperty_create $block column_gap $gap
 write_db $::env(TOP_OUT)

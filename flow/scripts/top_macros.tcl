@@ -4,6 +4,7 @@ set die [$block getDieArea]
 set half_width [expr {[ord::dbu_to_microns [$die xMax]] / 2.0}]
 set half_height [expr {[ord::dbu_to_microns [$die yMax]] / 2.0}]
 set margin [[odb::dbDoubleProperty_find $block margin] getValue]
+set west_margin [[odb::dbDoubleProperty_find $block west_margin] getValue]
 set channel $::env(TOP_CHANNEL)
 set rise [[odb::dbDoubleProperty_find $block column_rise] getValue]
 
@@ -36,9 +37,9 @@ proc place_partition {inst x y orient bound} {
     set box [$inst getBBox]
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
 }
-dict set edges u_col1 [place_partition [dict get $placed u_col1] $margin $margin R0 none]
-dict set edges u_col2 [place_partition [dict get $placed u_col2] $margin [expr {[lindex [dict get $edges u_col1] 3] + $channel}] MX y]
-dict set edges u_col3 [place_partition [dict get $placed u_col3] $margin [expr {[lindex [dict get $edges u_col2] 3] + $channel}] MX y]
+dict set edges u_col1 [place_partition [dict get $placed u_col1] $west_margin $margin R0 none]
+dict set edges u_col2 [place_partition [dict get $placed u_col2] $west_margin [expr {[lindex [dict get $edges u_col1] 3] + $channel}] MX y]
+dict set edges u_col3 [place_partition [dict get $placed u_col3] $west_margin [expr {[lindex [dict get $edges u_col2] 3] + $channel}] MX y]
 dict set edges u_col0 [place_partition [dict get $placed u_col0] [expr {[lindex [dict get $edges u_col1] 2] + $channel}] [expr {$margin - $rise}] R0 x]
 
 # SRAMS
@@ -90,12 +91,12 @@ if {$::env(TOP_KEEPOUT) eq "soft"} {
         [list $column_right 0 $south_left $south_top] \
         [list $mouth $first_top $column_right $second_bottom] \
         [list $mouth $second_top $column_right $third_bottom] \
-        [list 0 0 $margin [expr {$lower_mouth - $mouth}]] \
-        [list 0 [expr {$lower_mouth + $mouth}] $margin [expr {$upper_mouth - $mouth}]] \
-        [list 0 [expr {$upper_mouth + $mouth}] $margin $top_edge] \
-        [list $margin 0 $column_right $first_bottom] \
+        [list 0 0 $west_margin [expr {$lower_mouth - $mouth}]] \
+        [list 0 [expr {$lower_mouth + $mouth}] $west_margin [expr {$upper_mouth - $mouth}]] \
+        [list 0 [expr {$upper_mouth + $mouth}] $west_margin $top_edge] \
+        [list $west_margin 0 $column_right $first_bottom] \
         [list $south_left 0 [expr {2 * $half_width}] $south_bottom] \
-        [list $margin $third_top $column_right $top_edge]]
+        [list $west_margin $third_top $column_right $top_edge]]
     # The rows between the SRAMs' north edges and the notch would join cells
     # to the strip only across the SRAMs.
     lappend hard [list $sram_west $sram_top $sram_east $half_height]
