@@ -169,3 +169,81 @@ Second review
        track streams first. The combiner takes track numbers from the
        tracker's decisions.
      - ``test=flush``
+
+Floorplan and pin review
+------------------------
+
+The partition's pins were spread to two tracks apart, the column's rise was
+rounded to the TopMetal2 strap spacing, the straps were phased onto corridors
+in the partitions' TopMetal2 fill, and the outline was held within its area
+limit. A review that had no part in this change worked the cases below on the
+floorplan of run R21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The sign-off's supply sources still named R19's tap points. None of
+       the ten lay on its own net's TopMetal2 in R21's grid, and six lay on
+       the other net's strap.
+     - serious
+     - The sources name R21's tap centres. The south taps now stand on the
+       lowest strap of each net, at 42.63 um (VSS) and 80.85 um (VDD).
+     - top sign-off, ``ir``
+   * - R3-2
+     - Held only to the locked 7,430,000 um2, the outline left 1,170,781 um2
+       of free core, where R19's routed cells fill 51.6%, below 52%.
+     - serious
+     - The box is held to 7,417,500 um2 (W = 3730.56 um), at which those
+       cells fill 52.0%.
+     - ``check-layout`` on the routed top
+   * - R3-3
+     - The specification gave the partition TopMetal2 fill with corridors,
+       but the partition's flow still left TopMetal2 out and the top still
+       filled it over the partitions, so the corridor check guarded nothing.
+     - moderate
+     - Open until the partition's fill draws the corridors and the top's
+       fill leaves TopMetal2 over the partitions alone (pending
+       ``tae_collector:drc:rule/TM2.c``).
+     - partition DRC, top DRC
+   * - R3-4
+     - The top was placed against a LEF of the partition after its clock
+       tree, while the partition's folder held stages of the earlier pins.
+     - moderate
+     - The partition is routed from the spread pins and the top is rebuilt
+       from those views.
+     - the next full build
+   * - R3-5
+     - The rise also set the margin west of the column, so rounding it added
+       11.76 um to W and narrowed w_e to 167.22 um.
+     - minor
+     - The margin west of the column stays 25.2 um; only the margin under it
+       takes the rise. w_e is then 177.36 um.
+     - floorplan report
+   * - R3-6
+     - Rows left in the channels and the margins above and beside the column
+       take decap and repair buffers 597 to 940 um from a spare group.
+     - minor
+     - None in this change. The spare distance stays open (pending
+       ``top_layout``), since spares in the channel overflowed the global
+       route in R16.
+     - ``check-layout``
+   * - R3-7
+     - The corridor check had never been seen to fail.
+     - minor
+     - ``check-corridor-fault`` runs the grid stage at a strap spacing of
+       38.0 um and expects it to stop on a strap off a corridor.
+     - ``make check-corridor-fault``
+
+The cases that held: 76 of ``u_col1``'s pins below ``u_col0``'s top against 86
+allowed in the 30 um channel, 54 facing the strip, 47 nets in the lower
+channel and 96 in the upper against 99 each, 307 nets on 654 tracks at the
+lower channel's east mouth, every strap of all four copies on a corridor, five
+taps a rail at least 900 um from the notch, channels of 29.82, 29.82 and
+30.00 um, and a move of each partition pin of at most 26 um of wire.
