@@ -156,6 +156,8 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 6_final_settings = $(TOP_FILL_RULES)
 6_final_files = $(TOP_FILL_RULES)
 3_1_global_place_files = $(TOP_SCRIPTS)/spares.tcl
+3_3_repair_files = $(TOP_SCRIPTS)/top_rebuffer.tcl
+4_1_cts_files = $(TOP_SCRIPTS)/top_rebuffer.tcl
 5_1_grt_files = $(TOP_SCRIPTS)/port_diodes.tcl
 5_2_drt_files = $(TOP_SCRIPTS)/decap.tcl $(TOP_SCRIPTS)/drt.tcl
 5_2_drt_env = $(if $(TOP_DRT_END_ITER),TOP_DRT_END_ITER=$(TOP_DRT_END_ITER))

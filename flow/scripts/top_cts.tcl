@@ -146,6 +146,21 @@ for {set round 0} {$round < 4} {incr round} {
     repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
     detailed_placement -max_displacement {1000 1000}
 }
+
+# REBUFFER CHAINS
+# The tree's repair strings single buffers too (69 sg13g2_buf_1 from
+# u_col1/bin_valid to u_regs.bin_count1 in R23, 7.7 ns), so the chains go as
+# after placement, and setup is repaired again without buffering.
+source flow/scripts/top_rebuffer.tcl
+if {[remove_rebuffer_chains]} {
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE)
+    detailed_placement -max_displacement {1000 1000}
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+    repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN)
+    detailed_placement -max_displacement {1000 1000}
+}
 check_placement -verbose
 global_connect
 

@@ -51,33 +51,8 @@ repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 # three or more of the smallest buffer go. Wires that they left too long get
 # repeaters again from repair_design, and a second pass repairs timing without
 # buffering. Runs of larger buffers are repeaters on long wires and stay.
-proc small_rebuffer {inst} {
-    return [expr {[string match rebuffer* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_1"}]
-}
-
-proc only_sink {iterm} {
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        return ""
-    }
-    set sinks [lsearch -all -inline -not [[$iterm getNet] getITerms] $iterm]
-    return [expr {[llength $sinks] == 1 ? [[lindex $sinks 0] getInst] : ""}]
-}
-
-set block [ord::get_db_block]
-set chained {}
-foreach inst [$block getInsts] {
-    if {![small_rebuffer $inst]} continue
-    set next [only_sink [$inst findITerm X]]
-    if {$next eq "" || ![small_rebuffer $next]} continue
-    set further [only_sink [$next findITerm X]]
-    if {$further ne "" && [small_rebuffer $further]} {
-        lappend chained [$inst getName] [$next getName]
-    }
-}
-set chained [lsort -unique $chained]
-puts "rebuffer chain cells [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
+source flow/scripts/top_rebuffer.tcl
+if {[remove_rebuffer_chains]} {
     estimate_parasitics -placement
     repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE)
     detailed_placement -max_displacement {1000 1000}
