@@ -249,7 +249,10 @@ Where requests meet
        already in a FIFO, use the old one.
    * - ``SNAPSHOT`` while counters count
      - All five counters are captured at the same edge. A bin counted at
-       that edge is not in the snapshot.
+       that edge is not in the snapshot. A bin counter counts a bin at the
+       second edge after the cycle in which its collector delivers it, so
+       bins delivered in the two cycles before the snapshot edge are not in
+       the snapshot.
    * - APB access to ``ZONE`` against the combiner's zone read
      - The combiner's read has priority and the APB access waits one cycle.
        A write to the zone of a running track takes effect at the next

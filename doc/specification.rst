@@ -426,7 +426,11 @@ crossing carry ``ang_skip``.
 
 A write to ``SNAPSHOT`` captures the free-running cycle counter and the four
 per-collector bin counters at the same edge. A bin counter counts the finished
-bins that its collector delivers to the combiner.
+bins that its collector delivers to the combiner. It counts a bin at the
+second edge after the cycle in which the bin is delivered, because the valid
+flag is registered beside the counter first: it comes from a partition up to
+1.3 mm away, and with the 32-bit increment in the same cycle that path missed
+setup by 0.74 ns after the clock tree (run R24).
 
 Partition registers (the filter coefficients) sit behind a 16-bit
 configuration bus from the core register block.

@@ -187,6 +187,8 @@ module tae_regs #(
     end
 
     // COUNTERS AND SNAPSHOT
+    // Each partition's bin_valid crosses up to 1.3 mm of the top to reach this
+    // block, so it is registered before the 32-bit increment.
     reg [31:0] cycle_count;
     reg [31:0] bin_count0;
     reg [31:0] bin_count1;
@@ -197,6 +199,7 @@ module tae_regs #(
     reg [31:0] snap_bins1;
     reg [31:0] snap_bins2;
     reg [31:0] snap_bins3;
+    reg [3:0]  bin_arrived;  // bin_valid, registered beside the counters
 
     wire snapshot;
 
@@ -205,6 +208,7 @@ module tae_regs #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cycle_count <= 32'd0;
+            bin_arrived <= 4'd0;
             bin_count0  <= 32'd0;
             bin_count1  <= 32'd0;
             bin_count2  <= 32'd0;
@@ -216,10 +220,11 @@ module tae_regs #(
             snap_bins3  <= 32'd0;
         end else begin
             cycle_count <= cycle_count + 32'd1;
-            bin_count0  <= bin_count0 + {31'd0, bin_valid[0]};
-            bin_count1  <= bin_count1 + {31'd0, bin_valid[1]};
-            bin_count2  <= bin_count2 + {31'd0, bin_valid[2]};
-            bin_count3  <= bin_count3 + {31'd0, bin_valid[3]};
+            bin_arrived <= bin_valid;
+            bin_count0  <= bin_count0 + {31'd0, bin_arrived[0]};
+            bin_count1  <= bin_count1 + {31'd0, bin_arrived[1]};
+            bin_count2  <= bin_count2 + {31'd0, bin_arrived[2]};
+            bin_count3  <= bin_count3 + {31'd0, bin_arrived[3]};
 
             if (snapshot) begin
                 snap_cycles <= cycle_count;
