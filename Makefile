@@ -18,8 +18,7 @@ CI_DIR = build/ci
 CI_JOBS ?= 5
 
 ci:
-	$(MAKE) --no-print-directory -j3 COLLECTOR_ABSTRACT_SOURCE=4_1_cts ci-function-top ci-function-collector ci-flow
-	$(MAKE) --no-print-directory ci-model check-xreset
+	scripts/ci.sh
 
 ci-model:
 	python3 model/gen_cases.py --check
