@@ -183,9 +183,13 @@ class PitchTracker:
 
         self.suppressed = []  # bins crossed while suppressed
         self.decisions = []  # op, track, cycle
+        self.pins = (0, 0, 0)  # encoder_pin_* registers: count, index, radial count
 
     def clock(self, spin_count, spin_index, rad_count, idle=False):
-        """Advance one cycle on the registered encoder values; return a Stamp or None."""
+        """Take the encoder ports of one cycle; return the Stamp of that cycle's samples or None."""
+        # The pin registers hold the ports back one cycle, so a line's
+        # samples are stamped from the encoder values of the line before.
+        (spin_count, spin_index, rad_count), self.pins = self.pins, (spin_count, spin_index, rad_count)
         n = self.cycle
         previous_phi = self.phi
         self.phi = (self.phi + self.step) % PHI_MOD
