@@ -345,8 +345,8 @@ max-combine, row write        2       12, 13 (or 13, 14)
 The latency is 13 cycles for ``TAPS`` up to 8 and 14 cycles for ``TAPS`` from 9
 to 12, against the cap of 18, at every bin rate. The finished bin leaves the
 partition at the edge before the row write. The encoder pin register does
-not change this latency, because it only moves the encoder counts one cycle
-ahead of the samples (see Tracker timing). ``tae_track_merge`` holds an
+not change this latency. It only changes which encoder values stamp a
+sample: those presented one cycle before it (see Tracker timing). ``tae_track_merge`` holds an
 assertion that ties each row write to its sample at this latency, and another
 that flags a read and a write on one SRAM port in one cycle.
 
@@ -771,9 +771,10 @@ the cost of a cycle:
 
 * The encoder pins are on the west edge, about 2.2 mm from the tracker, and
   the tracker subtracted the radial travel straight from ``enc_rad_count``
-  (-1.101 ns to ``travel_borrow``). The encoder counts are now registered
-  beside the pins in the ``encoder_pin_*`` registers, which the floorplan
-  places by name, and the tracker reads only registered counts. This costs
+  (-1.101 ns to ``travel_borrow``). All encoder ports (both counts and the
+  index) are now registered first in the ``encoder_pin_*`` registers, and
+  the tracker reads only registered values, so the wire from the pins and
+  the subtraction each have a cycle. This costs
   one cycle from the encoders to the stamp (see Tracker timing).
 * The register block decoded a request and formed its read multiplexer in the
   cycle in which the request left the APB bridge's FIFO, and the two blocks
