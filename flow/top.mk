@@ -59,14 +59,13 @@ export TOP_PLACE_DENSITY ?= 0.60
 export TOP_PLACE_TIMING ?= 0
 
 # REPAIR
-# Setup margin (ns), slew and capacitance margins (%), and the longest wire
-# (um) that repair leaves without a repeater. The top's nets cross up to
-# 2.2 mm, and R19 left slews up to 2.774 ns and loads up to 752.8 fF on them.
-# 400 um is the spacing of the clock trunk's buffers (Clock trees).
+# Setup margin (ns), slew and capacitance margins (%). Repair sets no
+# maximum wire length: at 400 um it put repeaters every 400 um along the
+# column's channels, and the global route then pushed thousands of routes
+# over the partitions at the channels (R24).
 export TOP_SETUP_MARGIN = 0.05
 export TOP_SLEW_MARGIN = 20
 export TOP_CAP_MARGIN = 20
-export TOP_MAX_WIRE = 400
 
 # CLOCK TREE
 # Sink clusters span at most this many um, and tree buffers stand this far
@@ -169,8 +168,8 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 2_5_pdn_settings = $(TOP_SUPPLY_TAPS) $(TOP_TAP_KEEPOUT) $(TM2_STRAP_WIDTH) $(TM2_STRAP_SPACING)
 3_1_global_place_settings = $(TOP_PLACE_DENSITY) $(TOP_PLACE_TIMING) $(TOP_KEEPOUT)
 3_2_scan_stitch_settings = $(TOP_CHAINS) $(TOP_LOCKUP_CELL)
-3_3_repair_settings = $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_CAP_MARGIN) $(TOP_MAX_WIRE)
-4_1_cts_settings = $(TOP_CTS_DIAMETER) $(TOP_CTS_DISTANCE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MAX_WIRE)
+3_3_repair_settings = $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_CAP_MARGIN)
+4_1_cts_settings = $(TOP_CTS_DIAMETER) $(TOP_CTS_DISTANCE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
 5_1_grt_env = $(TOP_GRT)
 5_1_grt_settings = $(TOP_GRT)
 5_3_eco_env = $(TOP_ECO)

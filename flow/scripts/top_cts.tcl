@@ -133,7 +133,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE)
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN)
 detailed_placement -max_displacement {1000 1000}
@@ -154,7 +154,7 @@ for {set round 0} {$round < 4} {incr round} {
 source flow/scripts/top_rebuffer.tcl
 if {[remove_rebuffer_chains]} {
     estimate_parasitics -placement
-    repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE)
+    repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
     detailed_placement -max_displacement {1000 1000}
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -skip_buffering

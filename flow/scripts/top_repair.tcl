@@ -32,7 +32,7 @@ foreach name {u_col0 u_col1 u_col2 u_col3} {
 }
 
 # ELECTRICAL
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE)
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
 
 # LEGALIZATION
 # Repair buffers land on the straight line of their net, across the partitions
@@ -54,7 +54,7 @@ repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 source flow/scripts/top_rebuffer.tcl
 if {[remove_rebuffer_chains]} {
     estimate_parasitics -placement
-    repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE)
+    repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
     detailed_placement -max_displacement {1000 1000}
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -skip_buffering
