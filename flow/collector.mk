@@ -115,14 +115,25 @@ collector_5_2_drt_files = $(COLLECTOR_SCRIPTS)/decap.tcl
 collector_5_3_eco = eco 5_2_drt $(COLLECTOR_ECO)
 collector_5_4_drt = drt 5_3_eco
 collector_5_4_drt_files = $(COLLECTOR_SCRIPTS)/decap.tcl
-# The top's TopMetal2 straps cross the partition, so the top fills that layer
-# over it and the partition leaves it empty. The kit's fill left Metal2 at
-# 28.6% and Metal3 at 33.9% of the partition against a global 35%: in the
-# logic band the gaps between routes are too narrow for its 5 x 2 um shapes
-# at 1.2 um spacing. flow/fill_rules.json adds smaller shapes down to the
-# 1 um minimum filler width, at the 0.42 um filler spacing of the kit's own
-# rules (M2Fil.b, M3Fil.b); the routed databases' extraction is unchanged.
-collector_6_final = final 5_4_drt FLOW_FILL_SKIP=TopMetal2 FLOW_FILL_RULES=$(FILL_RULES)
+# The kit's fill left Metal2 at 28.6% and Metal3 at 33.9% of the partition
+# against a global 35%: in the logic band the gaps between routes are too
+# narrow for its 5 x 2 um shapes at 1.2 um spacing. flow/fill_rules.json adds
+# smaller shapes down to the 1 um minimum filler width, at the 0.42 um filler
+# spacing of the kit's own rules (M2Fil.b, M3Fil.b); the routed databases'
+# extraction is unchanged.
+#
+# The top's horizontal TopMetal2 supply straps cross each partition, 12.0 um
+# wide at a pitch of 81.24 um, so the partition fills TopMetal2 only outside
+# a corridor along each strap, and writes the corridors to 6_final.corridors.
+# The clearance on each side is 5.4 um. The kit's deck asks 3.0 um from
+# TopMetal2 fill to drawn TopMetal2 (TM2Fil.c), and the platform's fill keeps
+# 4.9 um from every shape that is not fill (space_to_non_fill, the value of
+# TM2Fil.d); we keep the larger, 4.9 um, and add 0.5 um for the snap of the
+# top's placement. The fill must reach the global density bounds of TM2.c and
+# TM2.d.
+COLLECTOR_STRAPS = FLOW_STRAP_LAYER=TopMetal2 FLOW_STRAP_PITCH=81.24 FLOW_STRAP_WIDTH=12.0 FLOW_STRAP_CLEARANCE=5.4 \
+	FLOW_STRAP_DENSITY_MIN=0.25 FLOW_STRAP_DENSITY_MAX=0.70
+collector_6_final = final 5_4_drt FLOW_FILL_RULES=$(FILL_RULES) $(COLLECTOR_STRAPS)
 collector_6_final_files = $(FILL_RULES)
 
 define collector_stage

@@ -10,18 +10,17 @@ set base [file rootname $::env(FLOW_OUT)]
 
 # FILL
 # Filler cells close the rows, and metal fill follows the kit's density rules.
-# FLOW_FILL_SKIP names layers that this level leaves to its parent: the
-# partition leaves TopMetal2, which belongs to the top's grid, so the top's
-# fill is the only fill on that layer across the partitions. FLOW_FILL_RULES
-# names a file of this project's own fill settings for some layers, which
-# replace the kit's for those layers. The rules then come from a copy of the
-# kit's, written beside the database with those changes.
+# FLOW_FILL_SKIP names layers that this level leaves to its parent.
+# FLOW_FILL_RULES names a file of this project's own fill settings for some
+# layers, which replace the kit's for those layers. The rules then come from a
+# copy of the kit's, written beside the database with those changes.
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set fill_rules $::env(FLOW_PLATFORM)/fill.json
 set fill_skip [expr {[info exists ::env(FLOW_FILL_SKIP)] ? $::env(FLOW_FILL_SKIP) : ""}]
 set fill_own [expr {[info exists ::env(FLOW_FILL_RULES)] ? $::env(FLOW_FILL_RULES) : ""}]
-if {$fill_skip ne "" || $fill_own ne ""} {
+set strap_layer [expr {[info exists ::env(FLOW_STRAP_LAYER)] ? $::env(FLOW_STRAP_LAYER) : ""}]
+if {$fill_skip ne "" || $fill_own ne "" || $strap_layer ne ""} {
     set fill_rules $base.fill.json
     exec python3 -c {
 import json, sys
@@ -35,15 +34,75 @@ for name, settings in own.items():
         if key not in fill:
             sys.exit("no fill setting " + key + " for layer " + name)
         fill[key] = value
-for name in sys.argv[4:]:
+strap = sys.argv[4]
+if strap:
+    if strap not in rules["layers"]:
+        sys.exit("no fill rule for layer " + strap)
+    json.dump(dict(rules, layers={strap: rules["layers"][strap]}), open(sys.argv[5], "w"), indent=1)
+for name in sys.argv[6:] + ([strap] if strap else []):
     if name not in rules["layers"]:
         sys.exit("no fill rule for layer " + name)
     del rules["layers"][name]
 json.dump(rules, open(sys.argv[2], "w"), indent=1)
-} $::env(FLOW_PLATFORM)/fill.json $fill_rules $fill_own {*}$fill_skip
+} $::env(FLOW_PLATFORM)/fill.json $fill_rules $fill_own $strap_layer $base.strap_fill.json {*}$fill_skip
     puts "fill rules: own settings from [expr {$fill_own eq "" ? "none" : $fill_own}], leaving out [expr {$fill_skip eq "" ? "no layer" : $fill_skip}]"
 }
 density_fill -rules $fill_rules
+
+# STRAP CORRIDORS
+# The parent draws horizontal supply straps on FLOW_STRAP_LAYER over this
+# block, centred at half the block's height plus (k + 1/2) pitches, a set that
+# is symmetric about the middle and so serves copies placed R0 and MX alike.
+# That layer is filled only between corridors, each the strap's width plus the
+# clearance on both sides. The corridors, as layer and box in um, go beside the
+# database for the parent's flow.
+if {$strap_layer ne ""} {
+    set die [$block getDieArea]
+    set width [ord::dbu_to_microns [$die dx]]
+    set height [ord::dbu_to_microns [$die dy]]
+    set pitch $::env(FLOW_STRAP_PITCH)
+    set half [expr {$::env(FLOW_STRAP_WIDTH) / 2.0 + $::env(FLOW_STRAP_CLEARANCE)}]
+    set corridors {}
+    set reach [expr {int(ceil(($height / 2.0 + $half) / $pitch))}]
+    for {set k [expr {-$reach - 1}]} {$k <= $reach} {incr k} {
+        set centre [expr {$height / 2.0 + ($k + 0.5) * $pitch}]
+        if {$centre + $half <= 0 || $centre - $half >= $height} continue
+        lappend corridors [expr {max(0.0, $centre - $half)}] [expr {min($height, $centre + $half)}]
+    }
+    set file [open $base.corridors w]
+    set bottom 0.0
+    foreach {low high} $corridors {
+        puts $file [format "%s %.3f %.3f %.3f %.3f" $strap_layer 0.0 $low $width $high]
+        if {$low > $bottom} {
+            density_fill -rules $base.strap_fill.json -area [list 0.0 $bottom $width $low]
+        }
+        set bottom $high
+    }
+    close $file
+    if {$bottom < $height} {
+        density_fill -rules $base.strap_fill.json -area [list 0.0 $bottom $width $height]
+    }
+
+    # Check that no fill shape reaches into a corridor, and that the layer's
+    # global density lies within the kit's bounds.
+    set layer [[ord::get_db_tech] findLayer $strap_layer]
+    set filled 0.0
+    foreach fill [$block getFills] {
+        if {[$fill getTechLayer] ne $layer} continue
+        set r [$fill getRect]
+        set filled [expr {$filled + double([$r dx]) * [$r dy]}]
+        foreach {low high} $corridors {
+            if {[$r yMax] > [ord::microns_to_dbu $low] && [$r yMin] < [ord::microns_to_dbu $high]} {
+                error "$strap_layer fill [ord::dbu_to_microns [$r yMin]] to [ord::dbu_to_microns [$r yMax]] um reaches into the corridor $low to $high um"
+            }
+        }
+    }
+    set density [expr {$filled / (double([$die dx]) * [$die dy])}]
+    puts [format "%s fill outside %d corridors: density %.1f%%" $strap_layer [expr {[llength $corridors] / 2}] [expr {100 * $density}]]
+    if {$density < $::env(FLOW_STRAP_DENSITY_MIN) || $density > $::env(FLOW_STRAP_DENSITY_MAX)} {
+        error "$strap_layer density [format %.3f $density] outside $::env(FLOW_STRAP_DENSITY_MIN) to $::env(FLOW_STRAP_DENSITY_MAX)"
+    }
+}
 
 # OUTLINE
 # A block-level obstruction on every metal layer marks area that another
