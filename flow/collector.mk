@@ -113,8 +113,11 @@ collector_3_1_global_place_files = $(COLLECTOR_SCRIPTS)/spares.tcl
 collector_5_1_grt_files = $(COLLECTOR_SCRIPTS)/port_diodes.tcl
 collector_5_2_drt_files = $(COLLECTOR_SCRIPTS)/decap.tcl
 collector_5_3_eco = eco 5_2_drt $(COLLECTOR_ECO)
-collector_5_4_drt = drt 5_3_eco
-collector_5_4_drt_files = $(COLLECTOR_SCRIPTS)/decap.tcl
+# The router's three rounds of diode repair left one net over the ratio after
+# the ECO's route in R13, R18 and R19, so up to three more rounds follow, and
+# the stage stops if a net is left.
+collector_5_4_drt = eco_drt 5_3_eco ANTENNA_ROUNDS=3
+collector_5_4_drt_files = $(COLLECTOR_SCRIPTS)/drt.tcl $(COLLECTOR_SCRIPTS)/decap.tcl $(COLLECTOR_SCRIPTS)/antennas.tcl
 # The kit's fill left Metal2 at 28.6% and Metal3 at 33.9% of the partition
 # against a global 35%: in the logic band the gaps between routes are too
 # narrow for its 5 x 2 um shapes at 1.2 um spacing. flow/fill_rules.json adds
