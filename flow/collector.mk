@@ -66,8 +66,8 @@ COLLECTOR_GRT = GRT_MACRO_EXTENSION=2 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_AD
 # scaling, then the repaired netlist is routed again. Rerouting and detailed
 # routing cost up to 0.30 ns of the slack that repair reached, which the setup
 # margin allows for. At a capacitance margin of 10% one rerouted net drove
-# 308 fF against 300 fF.
-COLLECTOR_ECO = SETUP_MARGIN=0.35 HOLD_MARGIN=0.02 SLEW_MARGIN=10 CAP_MARGIN=20 GRT_MACRO_EXTENSION=2 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 \
+# 308 fF against 300 fF. The transition limit (ns) holds only in the ECO.
+COLLECTOR_ECO = ECO_MAX_SLEW=0.9 SETUP_MARGIN=0.35 HOLD_MARGIN=0.02 SLEW_MARGIN=10 CAP_MARGIN=20 GRT_MACRO_EXTENSION=2 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 \
 	GRT_ADJUST_UPPER=0.15
 
 # SYNTHESIS

@@ -161,11 +161,20 @@ write_def $base.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $base.v
 
 # PARASITICS
-# One extraction at the kit's nominal RC serves both corners here. Sign-off
-# extracts its own at minimum and maximum RC.
+# The hand-off's SPEF is the nominal extraction. The report times each corner
+# as sign-off does, at 1.12 and 0.88 times the nominal capacitance. With the
+# nominal extraction at the slow corner, R19's report read a worst setup slack
+# of +0.055 ns where sign-off read -0.028 ns.
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
 write_spef $base.spef
-read_spef $base.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $base.$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $base.$corner.spef
+}
 
 # REPORT
 set report [open $::env(FLOW_REPORT) w]
