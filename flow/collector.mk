@@ -59,7 +59,7 @@ COLLECTOR_GRT = GRT_MACRO_EXTENSION=2 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_AD
 	SLEW_MARGIN=40 CAP_MARGIN=20
 
 .PHONY: collector-synth collector-floorplan collector-place collector-route collector-gds collector-abstract collector-handoff \
-	collector-ci collector-ci-faults
+	collector-abstract-fault collector-ci collector-ci-faults
 
 # ECO
 # Repair on the routed partition with extracted parasitics at sign-off's RC
@@ -201,7 +201,7 @@ collector-gds: $(COLLECTOR_DIR)/6_final.gds
 COLLECTOR_ABSTRACT = $(COLLECTOR_DIR)/abstract
 COLLECTOR_ABSTRACT_SOURCE ?= 6_final
 COLLECTOR_VIEW_SOURCES = $(COLLECTOR_DIR)/$(COLLECTOR_ABSTRACT_SOURCE).odb $(COLLECTOR_SCRIPTS)/abstract.tcl \
-	$(COLLECTOR_COMMON)
+	$(COLLECTOR_SCRIPTS)/lef_antenna.py $(COLLECTOR_COMMON)
 COLLECTOR_VIEW_SPEF = $(if $(filter 6_final,$(COLLECTOR_ABSTRACT_SOURCE)),FLOW_SPEF=$(COLLECTOR_DIR)/6_final.spef)
 
 $(COLLECTOR_ABSTRACT)/tae_collector_%.lib: $(COLLECTOR_VIEW_SOURCES)
@@ -225,6 +225,16 @@ collector-abstract: $(foreach corner,slow fast typ,$(COLLECTOR_ABSTRACT)/tae_col
 	$(COLLECTOR_ABSTRACT)/tae_collector.lef
 
 collector-handoff: collector-abstract $(foreach view,v spef sdc gds,$(COLLECTOR_ABSTRACT)/tae_collector.$(view))
+
+# The LEF's antenna figures must stop on a pin whose net the DEF has lost.
+collector-abstract-fault: $(COLLECTOR_ABSTRACT)/tae_collector.lef
+	@mkdir -p $(COLLECTOR_FAULTS)
+	cp $< $(COLLECTOR_FAULTS)/antenna.lef
+	sed '/^PINS/,/^END PINS/ s/+ NET ang_bin\[0\] /+ NET ang_bin_lost /' $(COLLECTOR_ABSTRACT)/tae_collector_antenna.def \
+	> $(COLLECTOR_FAULTS)/antenna.def
+	! python3 $(COLLECTOR_SCRIPTS)/lef_antenna.py $(COLLECTOR_FAULTS)/antenna.lef $(COLLECTOR_FAULTS)/antenna.def \
+	$(wordlist 1,3,$(COLLECTOR_LEFS)) > $(COLLECTOR_FAULTS)/antenna.log 2>&1
+	grep "net ang_bin_lost of pin ang_bin\[0\] is missing" $(COLLECTOR_FAULTS)/antenna.log
 
 # CI
 # The flow through scan stitching, then the checks: every endpoint constrained,
