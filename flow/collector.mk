@@ -59,15 +59,15 @@ COLLECTOR_GRT = GRT_MACRO_EXTENSION=2 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_AD
 	SLEW_MARGIN=40 CAP_MARGIN=20
 
 .PHONY: collector-synth collector-floorplan collector-place collector-route collector-gds collector-abstract collector-handoff \
-	collector-ci collector-ci-faults
+	collector-abstract-fault collector-ci collector-ci-faults
 
 # ECO
 # Repair on the routed partition with extracted parasitics at sign-off's RC
 # scaling, then the repaired netlist is routed again. Rerouting and detailed
 # routing cost up to 0.30 ns of the slack that repair reached, which the setup
 # margin allows for. At a capacitance margin of 10% one rerouted net drove
-# 308 fF against 300 fF.
-COLLECTOR_ECO = SETUP_MARGIN=0.35 HOLD_MARGIN=0.02 SLEW_MARGIN=10 CAP_MARGIN=20 GRT_MACRO_EXTENSION=2 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 \
+# 308 fF against 300 fF. The transition limit (ns) holds only in the ECO.
+COLLECTOR_ECO = ECO_MAX_SLEW=0.9 SETUP_MARGIN=0.35 HOLD_MARGIN=0.02 SLEW_MARGIN=10 CAP_MARGIN=20 GRT_MACRO_EXTENSION=2 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 \
 	GRT_ADJUST_UPPER=0.15
 
 # SYNTHESIS
@@ -113,16 +113,30 @@ collector_3_1_global_place_files = $(COLLECTOR_SCRIPTS)/spares.tcl
 collector_5_1_grt_files = $(COLLECTOR_SCRIPTS)/port_diodes.tcl
 collector_5_2_drt_files = $(COLLECTOR_SCRIPTS)/decap.tcl
 collector_5_3_eco = eco 5_2_drt $(COLLECTOR_ECO)
-collector_5_4_drt = drt 5_3_eco
-collector_5_4_drt_files = $(COLLECTOR_SCRIPTS)/decap.tcl
-# The top's TopMetal2 straps cross the partition, so the top fills that layer
-# over it and the partition leaves it empty. The kit's fill left Metal2 at
-# 28.6% and Metal3 at 33.9% of the partition against a global 35%: in the
-# logic band the gaps between routes are too narrow for its 5 x 2 um shapes
-# at 1.2 um spacing. flow/fill_rules.json adds smaller shapes down to the
-# 1 um minimum filler width, at the 0.42 um filler spacing of the kit's own
-# rules (M2Fil.b, M3Fil.b); the routed databases' extraction is unchanged.
-collector_6_final = final 5_4_drt FLOW_FILL_SKIP=TopMetal2 FLOW_FILL_RULES=$(FILL_RULES)
+# The router's three rounds of diode repair left one net over the ratio after
+# the ECO's route in R13, R18 and R19, so up to three more rounds follow, and
+# the stage stops if a net is left.
+collector_5_4_drt = eco_drt 5_3_eco ANTENNA_ROUNDS=3
+collector_5_4_drt_files = $(COLLECTOR_SCRIPTS)/drt.tcl $(COLLECTOR_SCRIPTS)/decap.tcl $(COLLECTOR_SCRIPTS)/antennas.tcl
+# The kit's fill left Metal2 at 28.6% and Metal3 at 33.9% of the partition
+# against a global 35%: in the logic band the gaps between routes are too
+# narrow for its 5 x 2 um shapes at 1.2 um spacing. flow/fill_rules.json adds
+# smaller shapes down to the 1 um minimum filler width, at the 0.42 um filler
+# spacing of the kit's own rules (M2Fil.b, M3Fil.b); the routed databases'
+# extraction is unchanged.
+#
+# The top's horizontal TopMetal2 supply straps cross each partition, 12.0 um
+# wide at a pitch of 81.24 um, so the partition fills TopMetal2 only outside
+# a corridor along each strap, and writes the corridors to 6_final.corridors.
+# The clearance on each side is 5.4 um. The kit's deck asks 3.0 um from
+# TopMetal2 fill to drawn TopMetal2 (TM2Fil.c), and the platform's fill keeps
+# 4.9 um from every shape that is not fill (space_to_non_fill, the value of
+# TM2Fil.d); we keep the larger, 4.9 um, and add 0.5 um for the snap of the
+# top's placement. The fill must reach the global density bounds of TM2.c and
+# TM2.d.
+COLLECTOR_STRAPS = FLOW_STRAP_LAYER=TopMetal2 FLOW_STRAP_PITCH=81.24 FLOW_STRAP_WIDTH=12.0 FLOW_STRAP_CLEARANCE=5.4 \
+	FLOW_STRAP_DENSITY_MIN=0.25 FLOW_STRAP_DENSITY_MAX=0.70
+collector_6_final = final 5_4_drt FLOW_FILL_RULES=$(FILL_RULES) $(COLLECTOR_STRAPS)
 collector_6_final_files = $(FILL_RULES)
 
 define collector_stage
@@ -187,7 +201,7 @@ collector-gds: $(COLLECTOR_DIR)/6_final.gds
 COLLECTOR_ABSTRACT = $(COLLECTOR_DIR)/abstract
 COLLECTOR_ABSTRACT_SOURCE ?= 6_final
 COLLECTOR_VIEW_SOURCES = $(COLLECTOR_DIR)/$(COLLECTOR_ABSTRACT_SOURCE).odb $(COLLECTOR_SCRIPTS)/abstract.tcl \
-	$(COLLECTOR_COMMON)
+	$(COLLECTOR_SCRIPTS)/lef_antenna.py $(COLLECTOR_COMMON)
 COLLECTOR_VIEW_SPEF = $(if $(filter 6_final,$(COLLECTOR_ABSTRACT_SOURCE)),FLOW_SPEF=$(COLLECTOR_DIR)/6_final.spef)
 
 $(COLLECTOR_ABSTRACT)/tae_collector_%.lib: $(COLLECTOR_VIEW_SOURCES)
@@ -211,6 +225,16 @@ collector-abstract: $(foreach corner,slow fast typ,$(COLLECTOR_ABSTRACT)/tae_col
 	$(COLLECTOR_ABSTRACT)/tae_collector.lef
 
 collector-handoff: collector-abstract $(foreach view,v spef sdc gds,$(COLLECTOR_ABSTRACT)/tae_collector.$(view))
+
+# The LEF's antenna figures must stop on a pin whose net the DEF has lost.
+collector-abstract-fault: $(COLLECTOR_ABSTRACT)/tae_collector.lef
+	@mkdir -p $(COLLECTOR_FAULTS)
+	cp $< $(COLLECTOR_FAULTS)/antenna.lef
+	sed '/^PINS/,/^END PINS/ s/+ NET ang_bin\[0\] /+ NET ang_bin_lost /' $(COLLECTOR_ABSTRACT)/tae_collector_antenna.def \
+	> $(COLLECTOR_FAULTS)/antenna.def
+	! python3 $(COLLECTOR_SCRIPTS)/lef_antenna.py $(COLLECTOR_FAULTS)/antenna.lef $(COLLECTOR_FAULTS)/antenna.def \
+	$(wordlist 1,3,$(COLLECTOR_LEFS)) > $(COLLECTOR_FAULTS)/antenna.log 2>&1
+	grep "net ang_bin_lost of pin ang_bin\[0\] is missing" $(COLLECTOR_FAULTS)/antenna.log
 
 # CI
 # The flow through scan stitching, then the checks: every endpoint constrained,
