@@ -125,17 +125,17 @@ collector_5_4_drt_files = $(COLLECTOR_SCRIPTS)/drt.tcl $(COLLECTOR_SCRIPTS)/deca
 # spacing of the kit's own rules (M2Fil.b, M3Fil.b); the routed databases'
 # extraction is unchanged.
 #
-# The top's horizontal TopMetal2 supply straps cross each partition, 12.0 um
-# wide at a pitch of 81.24 um, so the partition fills TopMetal2 only outside
-# a corridor along each strap, and writes the corridors to 6_final.corridors.
-# The clearance on each side is 5.4 um. The kit's deck asks 3.0 um from
-# TopMetal2 fill to drawn TopMetal2 (TM2Fil.c), and the platform's fill keeps
-# 4.9 um from every shape that is not fill (space_to_non_fill, the value of
-# TM2Fil.d); we keep the larger, 4.9 um, and add 0.5 um for the snap of the
-# top's placement. The fill must reach the global density bounds of TM2.c and
-# TM2.d.
-COLLECTOR_STRAPS = FLOW_STRAP_LAYER=TopMetal2 FLOW_STRAP_PITCH=81.24 FLOW_STRAP_WIDTH=12.0 FLOW_STRAP_CLEARANCE=5.4 \
-	FLOW_STRAP_DENSITY_MIN=0.25 FLOW_STRAP_DENSITY_MAX=0.70
+# The top's horizontal TopMetal2 supply straps cross each partition at the
+# strap spacing and width of flow/common.mk, centred at q/2 + j spacings, so
+# the partition fills TopMetal2 only outside a corridor along each strap, and
+# writes the corridors to 6_final.corridors. The clearance on each side is
+# the 3.0 um that the kit's deck asks from TopMetal2 fill to drawn TopMetal2
+# (TM2Fil.c) and 0.5 um more. The 19.22 um between corridors take a row of the
+# kit's largest filler (10 um, TM2Fil.a1) and a row of 5 um shapes (TM2Fil.a),
+# 3 um apart (TM2Fil.b), from flow/fill_rules.json. The fill must reach the
+# global density bounds of TM2.c and TM2.d.
+COLLECTOR_STRAPS = FLOW_STRAP_LAYER=TopMetal2 FLOW_STRAP_PITCH=$(TM2_STRAP_SPACING) FLOW_STRAP_WIDTH=$(TM2_STRAP_WIDTH) \
+	FLOW_STRAP_CLEARANCE=3.5 FLOW_STRAP_DENSITY_MIN=0.25 FLOW_STRAP_DENSITY_MAX=0.70
 collector_6_final = final 5_4_drt FLOW_FILL_RULES=$(FILL_RULES) $(COLLECTOR_STRAPS)
 collector_6_final_files = $(FILL_RULES)
 

@@ -51,7 +51,7 @@ density_fill -rules $fill_rules
 
 # STRAP CORRIDORS
 # The parent draws horizontal supply straps on FLOW_STRAP_LAYER over this
-# block, centred at half the block's height plus (k + 1/2) pitches, a set that
+# block, centred at half the block's height plus whole pitches, a set that
 # is symmetric about the middle and so serves copies placed R0 and MX alike.
 # That layer is filled only between corridors, each the strap's width plus the
 # clearance on both sides. The corridors, as layer and box in um, go beside the
@@ -65,7 +65,7 @@ if {$strap_layer ne ""} {
     set corridors {}
     set reach [expr {int(ceil(($height / 2.0 + $half) / $pitch))}]
     for {set k [expr {-$reach - 1}]} {$k <= $reach} {incr k} {
-        set centre [expr {$height / 2.0 + ($k + 0.5) * $pitch}]
+        set centre [expr {$height / 2.0 + $k * $pitch}]
         if {$centre + $half <= 0 || $centre - $half >= $height} continue
         lappend corridors [expr {max(0.0, $centre - $half)}] [expr {min($height, $centre + $half)}]
     }
