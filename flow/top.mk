@@ -151,8 +151,10 @@ TOP_DRT_END_ITER ?=
 # the kit's fill left Metal4 at about 34.5% against the global 35%, and
 # Metal5 at 35.8%.
 TOP_FILL_RULES = flow/fill_rules_top.json
-6_final_env = FLOW_FILL_RULES=$(TOP_FILL_RULES)
-6_final_settings = $(TOP_FILL_RULES)
+# The partitions fill TopMetal2 themselves, outside the corridors of the
+# top's straps, so the top fills that layer only outside them.
+6_final_env = FLOW_FILL_RULES=$(TOP_FILL_RULES) FLOW_FILLED_BLOCKS=tae_collector:TopMetal2
+6_final_settings = $(TOP_FILL_RULES) tae_collector:TopMetal2
 6_final_files = $(TOP_FILL_RULES)
 3_1_global_place_files = $(TOP_SCRIPTS)/spares.tcl
 3_3_repair_files = $(TOP_SCRIPTS)/top_rebuffer.tcl

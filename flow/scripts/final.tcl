@@ -137,6 +137,42 @@ foreach fill [$block getFills] {
     }
 }
 puts "fill shapes removed from areas that other blocks own: $removed"
+
+# FILLED BLOCKS
+# FLOW_FILLED_BLOCKS lists master:layer pairs of hardened blocks that carry
+# their own fill on that layer. This level's fill on the layer goes from each
+# such instance and from 3 um round it, the filler spacing (TM2Fil.b), so
+# that the two levels' fill shapes keep their distance.
+if {[info exists ::env(FLOW_FILLED_BLOCKS)]} {
+    set halo [ord::microns_to_dbu 3.0]
+    set cleared 0
+    foreach pair $::env(FLOW_FILLED_BLOCKS) {
+        lassign [split $pair :] master_name layer_name
+        set boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master_name} continue
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+                [expr {[$box yMax] + $halo}]]
+        }
+        if {![llength $boxes]} {
+            error "no instance of $master_name for FLOW_FILLED_BLOCKS"
+        }
+        foreach fill [$block getFills] {
+            if {[[$fill getTechLayer] getName] ne $layer_name} continue
+            set r [$fill getRect]
+            foreach rect $boxes {
+                lassign $rect x0 y0 x1 y1
+                if {[$r xMax] > $x0 && [$r xMin] < $x1 && [$r yMax] > $y0 && [$r yMin] < $y1} {
+                    odb::dbFill_destroy $fill
+                    incr cleared
+                    break
+                }
+            }
+        }
+    }
+    puts "fill shapes removed over blocks that fill themselves: $cleared"
+}
 set die [$block getDieArea]
 set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMin] [$die xMax] [$die yMax] [$die xMin] [$die yMax]]
 if {[llength $cuts] > 1} {
