@@ -37,6 +37,10 @@ R18    b529cf8   mocoa_tae        routed        -1.398     -31.07     +0.055    
 R19    4527327   tae_collector    routed        -0.028     -0.028     +0.100     -         1    0.236
 R19    4527327   mocoa_tae        routed        -1.398     -31.07     +0.055     78        (a)  0.604
 R20h   4cf0cea   mocoa_tae        global route  -1.632     -20.67     -0.158     14        -    -
+R21    57665c1   mocoa_tae        tree          -1.030     -9.574     -0.153     -         -    -
+R23    5c6bc4c   mocoa_tae        tree          -2.941     -8.874     +0.099     -         -    -
+R24    92eca6e   mocoa_tae        tree          -0.740     -3.018     +0.100     -         -    -
+R26    d13839d   mocoa_tae        global route  -5.835     -9.231     -0.063     48        -    -
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -103,3 +107,13 @@ row is the flow's own timing on the global route, as R17's. Two other ideas
 tried beside it, more repair rounds on a fresh global route and the
 west-edge pin pairs on every second track, made that timing worse and were
 not kept (record).
+
+R21 to R26 (record ``r21_pins_outline_and_long_wires.rst``) took the top to
+global route on the new outline (3730.56 x 1988.28 um), with the partition's
+pins two tracks apart, TopMetal2 straps on the partitions' corridors and four
+long wires registered in the RTL, on views of the partition after its clock
+tree. R23's and R24's rows show the chains of single rebuffers and the
+repeaters along the channels that the next runs removed. R26's setup at
+global route is the flow's SDC, whose worst path is a scan segment timed at
+the core period; its worst functional path reads -0.429 ns.
+
