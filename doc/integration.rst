@@ -20,8 +20,8 @@ The outline follows the specification (Floorplan, Top). The partitions form
 a column on the west and one more copy on the south, and the width and height
 are::
 
-   W = 2 (p + margin + w_e)
-   H = 3 q + 2 x 30 + 2 margin
+   W = 2 (p + west margin + w_e)
+   H = 3 q + 2 x 30 + margin + top margin
 
 The notch is the quarter with x >= W/2 and y >= H/2. The flow gives it no
 rows, cells, wires or pins, obstructs it on Metal1 to TopMetal2, and removes
@@ -30,13 +30,13 @@ any fill within 1 um of it.
 =============================  ==========================================  =====
 item                           figure                                      run
 =============================  ==========================================  =====
-bounding box W x H             3748.80 x 1988.28 um                        R19
-notch                          x >= 1874.40 um, y >= 994.14 um             R19
-L area                         5,590,248 um2                               R19
-partition p x q                1662.72 x 619.92 um                         R19
-partitions (lower left)        u_col1 (32.34, 32.55) R0, u_col2            R19
-                               (32.34, 682.29) MX, u_col3 (32.34,
-                               1332.03) MX, u_col0 (1725.06, 0.21) R0
+bounding box W x H             3730.56 x 1988.28 um                        R26
+notch                          x >= 1865.28 um, y >= 994.14 um             R26
+L area                         5,563,048 um2                               R26
+partition p x q                1662.72 x 619.92 um                         R26
+partitions (lower left)        u_col1 (25.2, 38.43) R0, u_col2             R26
+                               (25.2, 688.17) MX, u_col3 (25.2,
+                               1337.91) MX, u_col0 (1717.92, 0.21) R0
 =============================  ==========================================  =====
 
 The GDS carries the L as its boundary (prBoundary, 189/0). The only drawn
@@ -95,17 +95,18 @@ lowest straps under the centres of u_col1 and u_col0. No tap lies within
 ====  ==================================================================  =====
 rail  tap centres (um)                                                    run
 ====  ==================================================================  =====
-VDD   (10.0, 350.2), (10.0, 955.0), (10.0, 1635.4), (863.7, 47.8),        R19
-      (2556.42, 47.8)
-VSS   (10.0, 312.4), (10.0, 992.8), (10.0, 1673.2), (863.7, 10.0),        R19
-      (2556.42, 10.0)
+VDD   (10.0, 386.61), (10.0, 998.13), (10.0, 1686.09), (856.56, 80.85),   R26
+      (2549.28, 80.85)
+VSS   (10.0, 348.39), (10.0, 1036.35), (10.0, 1647.87), (856.56, 42.63),  R26
+      (2549.28, 42.63)
 ====  ==================================================================  =====
 
 The grid layers are given in the specification (Power). In short, each
 partition brings its grid up to TopMetal1 pins, and the top adds Metal1
 rails and TopMetal1 straps (2.2 um at 75.6 um) in the strip and channels,
-Metal5 over its SRAMs and horizontal TopMetal2 straps (12 um at 75.6 um)
-over the whole L. Signals use Metal1 to Metal5, so the chip may route
+Metal5 over its SRAMs and horizontal TopMetal2 straps, 12 um wide, VDD and
+VSS alternating every 38.22 um, over the whole L. Over the partitions the
+straps run in corridors that the partitions' TopMetal2 fill leaves free. Signals use Metal1 to Metal5, so the chip may route
 nothing over the block.
 
 The drop limit is 2% of the supply at 1.25 times peak power for both levels
@@ -170,12 +171,22 @@ ports                                      clock  outside         driver  load
 ``prdata``, ``pready``, ``pslverr``        pclk   as specified    -       20 fF
 other data inputs                                 as specified    buf_2   -
 ``rst_n``, ``presetn``, ``trst_n``                8.0 ns at most  buf_2   -
+``rst_n``, ``presetn``, ``trst_n`` (shift)  own    2.0 ns in       buf_2   -
 =========================================  =====  ==============  ======  =====
 
 The resets are asserted asynchronously, and their release is bounded by
 ``set_max_delay`` rather than timed to an edge. In shift mode the tester
 drives ``clk``, ``pclk`` and ``tck`` together at 25 MHz, and the functional
-ports keep their budgets.
+ports keep their budgets. In shift the reset synchronizers are bypassed, so
+each reset is timed as a test input of its own clock with 2.0 ns outside.
+
+``scan_en`` is held by case analysis in every sign-off mode, so
+``make check-flat`` times its tree in shift with the case analysis lifted. On
+R19's routed block it reaches 10,113 scan flops and clock-gate enables between
+7.05 and 15.83 ns after the tester's clock edge at the slow corner, the 2.0 ns
+budget and the clock's arrival at the port registers included, with 8.79 ns
+of setup slack at 40 ns and 0.63 ns of hold slack at the fast corner. The
+tester must keep ``scan_en`` stable for that long after it changes.
 
 Reset and mode sequences
 ------------------------

@@ -15,8 +15,8 @@ gds = "$top/6_final.gds"
 # The chip grid feeds the top only at the TopMetal2 pins that top_pdn.tcl
 # places, three on the west edge and two on the south edge for each rail.
 [power]
-sources.VDD = [["TopMetal2", 10.0, 386.61], ["TopMetal2", 10.0, 998.13], ["TopMetal2", 10.0, 1686.09], ["TopMetal2", 869.58, 80.85], ["TopMetal2", 2562.3, 80.85]]
-sources.VSS = [["TopMetal2", 10.0, 348.39], ["TopMetal2", 10.0, 1036.35], ["TopMetal2", 10.0, 1647.87], ["TopMetal2", 869.58, 42.63], ["TopMetal2", 2562.3, 42.63]]
+sources.VDD = [["TopMetal2", 10.0, 386.61], ["TopMetal2", 10.0, 998.13], ["TopMetal2", 10.0, 1686.09], ["TopMetal2", 856.56, 80.85], ["TopMetal2", 2549.28, 80.85]]
+sources.VSS = [["TopMetal2", 10.0, 348.39], ["TopMetal2", 10.0, 1036.35], ["TopMetal2", 10.0, 1647.87], ["TopMetal2", 856.56, 42.63], ["TopMetal2", 2549.28, 42.63]]
 
 # MACROS
 [[macro]]
