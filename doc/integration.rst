@@ -171,7 +171,7 @@ ports                                      clock  outside         driver  load
 ``prdata``, ``pready``, ``pslverr``        pclk   as specified    -       20 fF
 other data inputs                                 as specified    buf_2   -
 ``rst_n``, ``presetn``, ``trst_n``                8.0 ns at most  buf_2   -
-``rst_n``, ``presetn``, ``trst_n`` (shift)  own    2.0 ns in       buf_2   -
+resets in shift                            own    2.0 ns in       buf_2   -
 =========================================  =====  ==============  ======  =====
 
 The resets are asserted asynchronously, and their release is bounded by
