@@ -88,17 +88,18 @@ Supply
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V, and the SRAMs' array
 supply is joined to ``VDD`` inside. The chip feeds it at five TopMetal2 taps
 per rail, each a 20 um length of a 12 um strap. Three taps stand at the west
-edge level with the centres of u_col1, u_col2 and u_col3, and two on the
-lowest straps under the centres of u_col1 and u_col0. No tap lies within
+edge level with the centres of u_col1, u_col2 and u_col3, and two on each
+net's lowest strap under the centres of u_col1 and u_col0, 42.63 um (VSS)
+and 80.85 um (VDD) from the south edge. No tap lies within
 200 um of the notch.
 
 ====  ==================================================================  =====
 rail  tap centres (um)                                                    run
 ====  ==================================================================  =====
-VDD   (10.0, 386.61), (10.0, 998.13), (10.0, 1686.09), (856.56, 80.85),   R26
-      (2549.28, 80.85)
-VSS   (10.0, 348.39), (10.0, 1036.35), (10.0, 1647.87), (856.56, 42.63),  R26
-      (2549.28, 42.63)
+VDD   (10.0, 386.61), (10.0, 998.13), (10.0, 1686.09),                   R26
+      (856.56, 80.85), (2549.28, 80.85)
+VSS   (10.0, 348.39), (10.0, 1036.35), (10.0, 1647.87),                  R26
+      (856.56, 42.63), (2549.28, 42.63)
 ====  ==================================================================  =====
 
 The grid layers are given in the specification (Power). In short, each
