@@ -93,14 +93,14 @@ net's lowest strap under the centres of u_col1 and u_col0, 42.63 um (VSS)
 and 80.85 um (VDD) from the south edge. No tap lies within
 200 um of the notch.
 
-====  ==================================================================  =====
-rail  tap centres (um)                                                    run
-====  ==================================================================  =====
-VDD   (10.0, 386.61), (10.0, 998.13), (10.0, 1686.09),                   R26
+====  ==========================================================  =====
+rail  tap centres (um)                                            run
+====  ==========================================================  =====
+VDD   (10.0, 386.61), (10.0, 998.13), (10.0, 1686.09),            R26
       (856.56, 80.85), (2549.28, 80.85)
-VSS   (10.0, 348.39), (10.0, 1036.35), (10.0, 1647.87),                  R26
+VSS   (10.0, 348.39), (10.0, 1036.35), (10.0, 1647.87),           R26
       (856.56, 42.63), (2549.28, 42.63)
-====  ==================================================================  =====
+====  ==========================================================  =====
 
 The grid layers are given in the specification (Power). In short, each
 partition brings its grid up to TopMetal1 pins, and the top adds Metal1
