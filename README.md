@@ -15,6 +15,8 @@ IEEE 1149.1 TAP runs memory BIST on all 18 SRAMs.
 
 ![routed top with the four partitions, run R18 (R19 routed it the same)](runs/img/r18_top_route.png)
 
+![top at global route on the new outline, run R26](runs/img/r26_top_grt.png)
+
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review of the plan is [doc/design_review.rst](doc/design_review.rst). Runs
@@ -22,39 +24,41 @@ and their records are in [runs/](runs/).
 
 ## Status
 
-The design is not signed off. Both levels were rebuilt from an empty build
-folder and routed to filled GDS in R18, and again in R19, which gave the same
-routes and changed only the fill and the top's GDS boundary. The partition
-`tae_collector`, with its hand-off views, passes 25 of `signoff run`'s checks
-in every mode and at every corner, and its verdict is OPEN: it fails setup by
-0.028 ns on one endpoint, one antenna net, and TopMetal2 density, since
-TopMetal2 fill belongs to the top; global Metal2 and Metal3 density now pass
-with the project's own fill settings. The top `mocoa_tae` is routed with the
-four partitions merged, from a detailed route cut short at 10 iterations a
-round with 1,559 router violations and no ECO. Its full sign-off in R19 reads
-OPEN: 22 checks pass, among them the grid, whose drop is within the limit,
-and hold at every corner; setup misses by 1.398 ns, and electrical, clocks,
-routing and LVS fail on the route's shorts and on long nets. The top's fill
-no longer covers the notch, and its GDS carries the L outline as its
-boundary. Its DRC ran again alone after the full run's was stopped for memory,
-and finished in 4 h 10 min with 16,484 markers: 16,384 off-grid Metal1 pin
-shapes inside the kit's SRAMs in the partitions (a `tool:` row, see Use), 39
-density windows that cover the notch, 59 metal spacing markers where the
-route left its shorts, and 2 NWell spacing markers at the corners of the
-top's SRAMs; the latch-up and other extra rules and the front-end deck pass.
-Scan shift and memory BIST pass on the routed netlists of both levels.
-Since R19 the flow cuts the rows 3 um from the top's SRAMs, for the NWell
-markers; R20h took that change to global route only, so a rebuild now gives
-a top whose detailed route, DRC and sign-off have not been run. The open
-items stand with their figures in [signoff/pending](signoff/pending).
+The design is not signed off. The last full builds of both levels are R18
+and R19 (filled GDS, sign-off at both levels); every figure in the table
+below comes from them unless a later run is named.
 
-RTL freeze: the RTL of commit `49c54e3` is frozen. Since then only the
-partition's latency assertions changed, to wait for the first reset, because
-the top's gate-level runs stopped on them (runs.rst). A later RTL change needs
-a reason from a report, a review or a failing test. The outline solved at freeze is 3549.12 x 1988.28 um, with the
-partition at 1662.72 x 619.92 um; its derivation is in the specification
-(Floorplan, Outline at RTL freeze). It does not route, as R10 shows, and
-the top now places in keep-outs at W = 3748.80 um (R11).
+Since R19 the floorplan, the partition's pins and four long wires have
+changed, and a rebuild from this commit gives a design whose detailed route
+and sign-off have not been run at the top:
+- The partition's 130 pins stand two tracks apart, and it carries its own
+  TopMetal2 fill outside 17 corridors where the top's straps cross it
+  (29.8% density against the kit's 25% minimum). Its ECO now buffers weak
+  drivers on extracted parasitics, and its last route repairs antennas until
+  none is left. On R19's floorplan those changes gave sign-off setup
+  +0.044 ns, no antenna net and a passing DRC (partition trial, record R21).
+- The top's outline is 3730.56 x 1988.28 um (7,417,398 um2, within the
+  locked 7,430,000 um2), with the column raised one TopMetal2 strap spacing
+  (38.22 um) over `u_col0` and the straps on the partitions' corridors.
+- The encoder ports, the register block's read address, the threshold
+  SRAM's inputs and the partitions' `bin_valid` at the bin counters are
+  registered (specification, Long wires at the top). The bench passes 17 of
+  17 runs on them.
+- R26 took that top to global route on the partition's views after its
+  clock tree: 48 gcells over capacity (R19: 78), setup +0.054 ns after the
+  tree and -0.429 ns at worst on a functional path at global route, hold
+  -0.063 ns at fast. It was not routed in detail.
+
+R19's open items stand with their figures in
+[signoff/pending](signoff/pending): the top's setup, electrical and clock
+rows, its cut-short route, LVS shorts and DRC markers, utilization and the
+spare distance, and the mutants (23 of 30, with the reasons the seven
+survivors are out of reach of the ports).
+
+The RTL changed after freeze only where reports called for it: the
+partition's latency assertions (runs.rst) and the four registered long wires
+above (record R21). The outline solved at freeze and its later forms are
+derived in the specification (Floorplan).
 
 Measured against the targets of the requirements. Each figure names the run
 in [runs/runs.rst](runs/runs.rst) that gave it.
@@ -67,11 +71,12 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 | design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 (R01); the partition now synthesizes to 12,656 with Booth multipliers | R01, R13 |
 | partition utilization | 53% | 61.4% of the free core, routed | R09d |
 | top utilization | 52% | 51.1% of the free core, routed at W = 3748.80 um (`check-layout`); 52.2% in R14 | R18, R19 |
+| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,453,664 um2 (R19), 7,417,398 um2 from R26's floorplan; partition 1,030,753 um2 | R19, R26 |
 | channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09); top 23 and 19 (below the bar) | R09, R15 record |
 | static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.072% (28.3 mW, R09d); top 1.08% on VDD and 0.97% on VSS, fed at the ten TopMetal2 taps (R18) | R09d, R18 |
-| antenna, DRC with density and fill, LVS | clean, no waiver | partition: LVS clean, one antenna net (ratio 298 against 200), DRC fails only global TopMetal2 density; top: antenna passes, with the partitions' inputs unchecked for want of antenna figures in their LEF; LVS finds 21 router shorts and no open; DRC: 16,484 markers, 16,384 of them the kit's off-grid SRAM pins in the partitions (`tool:` row), 39 density windows over the notch, 59 spacing markers at the route's shorts, 2 NWell spacing at the top's SRAM corners; global densities pass over the L outline | R19 |
+| antenna, DRC with density and fill, LVS | clean, no waiver | partition: LVS clean, one antenna net (ratio 298 against 200), DRC fails only global TopMetal2 density; top: antenna passes, with the partitions' inputs unchecked for want of antenna figures in their LEF; LVS finds 21 router shorts and no open; DRC: 16,484 markers, 16,384 of them the kit's off-grid SRAM pins in the partitions, which the top reads flat while the partition's own DRC fails, 39 density windows over the notch, 59 spacing markers at the route's shorts, 2 NWell spacing at the top's SRAM corners; global densities pass over the L outline | R19 |
 | decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um | R09d |
 | memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R18 |
 | scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R18 |
@@ -96,10 +101,14 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 | `make signoff-top-drc` | the top's DRC alone (`signoff run --only drc`), in `build/signoff/mocoa_tae_drc` |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make check-scan`, `make check-xreset`, `make check-bist`, `make check-flat`, `make check-layout`, `make check-offgrid` | scan shift through every chain; four-state reset simulation; memory BIST through the TAP on the final netlists; flat timing across the hierarchy; utilization, channels, spares and decap on the routed databases; Metal1 pin shapes off the 5 nm grid in both levels' GDS, allowed only inside the kit's SRAMs |
-| `make check-floorplan-fault`, `make collector-ci-faults`, `make check-scan-fault`, `make check-xreset-fault`, `make check-bist-fault`, `make check-flat-fault`, `make check-layout-fault`, `make check-offgrid-fault` | show those checks failing on planted faults |
+| `make check-ir` | the static IR drop of both levels added, from each level's sign-off run, scaled to 1.25 times peak power, against 2% |
+| `make handoff` | both levels' GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each mode in `build/handoff`, with a manifest |
+| `make check-floorplan-fault`, `make collector-ci-faults`, `make check-scan-fault`, `make check-xreset-fault`, `make check-bist-fault`, `make check-flat-fault`, `make check-flat-scan-fault`, `make check-layout-fault`, `make check-offgrid-fault`, `make check-ir-fault`, `make check-corridor-fault`, `make collector-abstract-fault` | show those checks failing on planted faults |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` (`--check` compares them) |
 
-`.ci/run` installs what the checks need and calls `make ci`. The checks
+`.ci/run` installs what the checks need and calls `make ci`, which runs its
+five groups, prints the count of those that passed and failed, and fails if
+any did. The checks
 `check-flat` and the top's half of `check-bist`, `check-scan` and
 `check-layout` need the top's routed database. `check-flat` reads the flow's
 nominal SPEF, or with `FLAT_PARASITICS=signoff` sign-off's extraction of
@@ -107,7 +116,8 @@ each corner from the last sign-off runs, as `make signoff` does. On R18 and R19,
 `check-scan`, `check-bist` and `check-offgrid` pass, and `check-flat` and
 `check-layout` fail with the figures in `signoff/pending`. `check-offgrid`
 stands in for sign-off's DRC on the kit's SRAMs inside a partition's GDS
-(the pending row `mocoa_tae:drc:rule/metal1_pin_Offgrid`).
+(the pending row `mocoa_tae:drc:rule/metal1_pin_Offgrid`), until the
+partition passes its own DRC and the top reads it as a black box.
 
 A trial's top can be judged by sign-off from its own folder with
 `signoff run signoff/mocoa_tae.toml -D top=FOLDER --out OUT`.
