@@ -152,12 +152,7 @@ for {set round 0} {$round < 4} {incr round} {
 # u_col1/bin_valid to u_regs.bin_count1 in R23, 7.7 ns), so the chains go as
 # after placement, and setup is repaired again without buffering.
 source flow/scripts/top_rebuffer.tcl
-if {[remove_rebuffer_chains]} {
-    estimate_parasitics -placement
-    repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
-    detailed_placement -max_displacement {1000 1000}
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+if {[repair_without_chains]} {
     repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_SETUP_MARGIN)
     detailed_placement -max_displacement {1000 1000}
 }

@@ -28,3 +28,17 @@ proc remove_rebuffer_chains {} {
     }
     return [llength $chained]
 }
+
+# The chains go, the wires they leave too long get repeaters again, and setup
+# is repaired once more without buffering. Returns 1 when chains were found.
+proc repair_without_chains {} {
+    if {![remove_rebuffer_chains]} {
+        return 0
+    }
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+    detailed_placement -max_displacement {1000 1000}
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+    return 1
+}

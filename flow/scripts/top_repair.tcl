@@ -52,13 +52,7 @@ repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 # repeaters again from repair_design, and a second pass repairs timing without
 # buffering. Runs of larger buffers are repeaters on long wires and stay.
 source flow/scripts/top_rebuffer.tcl
-if {[remove_rebuffer_chains]} {
-    estimate_parasitics -placement
-    repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
-    detailed_placement -max_displacement {1000 1000}
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -skip_buffering
-}
+repair_without_chains
 
 global_connect
 write_db $::env(TOP_OUT)
