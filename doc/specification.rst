@@ -35,9 +35,8 @@ The plan estimated about 17,500 cells for each partition and 15,000 for the
 top's own logic. As built with ``TAPS`` = 8 (synthesis of run R26), a
 partition has 12,656 cells, 728 of them buffers, and the top's own logic
 35,353, 7,339 of them buffers, so the design has about 86,000 cells, near the
-85,000 of the requirements. The partition is smaller than planned because its
-multipliers are Booth-encoded, and the top larger because of its scan,
-BIST and clock-domain logic and the buffers that synthesis leaves.
+85,000 of the requirements. The partition is smaller than planned since its
+multipliers became Booth-encoded (run R13).
 
 Clocks and resets
 -----------------
