@@ -112,9 +112,10 @@ if {$sdc_mode eq "shift"} {
     set_input_delay {*}$tap_outside -min 0.0 [get_ports trst_n]
 } else {
     set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
+
+    # Assertion is asynchronous, so there is no hold relation to any clock.
+    set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
 }
-# Assertion is asynchronous, so there is no hold relation to any clock.
-set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
 
 # CLOCK CROSSINGS
 if {$sdc_mode ne "shift"} {
