@@ -52,7 +52,7 @@ SIGNOFF_DIR = build/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 4
 SIGNOFF_BUILDS = collector-handoff top-gds
-SIGNOFF_CHECKS = check-scan check-xreset check-bist check-flat check-layout check-offgrid check-ir
+SIGNOFF_CHECKS = check-scan check-xreset check-bist check-flat check-layout check-offgrid check-ir check-window-density
 SIGNOFF_CHECK_VARS = FLAT_PARASITICS=signoff
 
 signoff:
