@@ -74,7 +74,7 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 | outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,453,664 um2 (R19), 7,417,398 um2 from R26's floorplan; partition 1,030,753 um2 | R19, R26 |
 | channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09); top 23 and 19 (below the bar) | R09, R15 record |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL); top 24 of 30 (80% against 85%) with R26's RTL, one proved equivalent and one set aside | R09, R26 |
 | static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.072% (28.3 mW, R09d); top 1.08% on VDD and 0.97% on VSS, fed at the ten TopMetal2 taps (R18) | R09d, R18 |
 | antenna, DRC with density and fill, LVS | clean, no waiver | partition: LVS clean, one antenna net (ratio 298 against 200), DRC fails only global TopMetal2 density; top: antenna passes, with the partitions' inputs unchecked for want of antenna figures in their LEF; LVS finds 21 router shorts and no open; DRC: 16,484 markers, 16,384 of them the kit's off-grid SRAM pins in the partitions, which the top reads flat while the partition's own DRC fails, 39 density windows over the notch, 59 spacing markers at the route's shorts, 2 NWell spacing at the top's SRAM corners; global densities pass over the L outline | R19 |
 | decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um | R09d |
