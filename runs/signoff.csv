@@ -1,15 +1,15 @@
 name,figure,value
 tae_collector,bench_bins_per_cycle,1
-tae_collector,cell_area_um2,235585
+tae_collector,cell_area_um2,239410
 tae_collector,core_area_um2,1.01348e+06
 tae_collector,die_area_um2,1.03075e+06
-tae_collector,excepted_endpoints,20
+tae_collector,excepted_endpoints,16
 tae_collector,exceptions,6
-tae_collector,hold_slack_ns,0.09938
+tae_collector,hold_slack_ns,0.085358
 tae_collector,max_delays_ns,8
 tae_collector,period_ns,8.503
-tae_collector,power_mw,28.3214
-tae_collector,setup_slack_ns,0.092787
-tae_collector,synth_cells,12588
-tae_collector,timed_endpoints,15726
-tae_collector,wire_length_um,990200
+tae_collector,power_mw,28.3264
+tae_collector,setup_slack_ns,0.030452
+tae_collector,synth_cells,12652
+tae_collector,timed_endpoints,15724
+tae_collector,wire_length_um,1.00396e+06
