@@ -41,6 +41,9 @@ R21    57665c1   mocoa_tae        tree          -1.030     -9.574     -0.153    
 R23    5c6bc4c   mocoa_tae        tree          -2.941     -8.874     +0.099     -         -    -
 R24    92eca6e   mocoa_tae        tree          -0.740     -3.018     +0.100     -         -    -
 R26    d13839d   mocoa_tae        global route  -5.835     -9.231     -0.063     48        -    -
+R26    d13839d   mocoa_tae        routed (b)    -          -          -          48        -    -
+R26p   f4984c5   tae_collector    routed        +0.030     0.000      +0.085     -         0    0.239
+R27    f4984c5   mocoa_tae        global route  -3.988     -66.63     -0.531     16        -    -
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -116,4 +119,12 @@ tree. R23's and R24's rows show the chains of single rebuffers and the
 repeaters along the channels that the next runs removed. R26's setup at
 global route is the flow's SDC, whose worst path is a scan segment timed at
 the core period; its worst functional path reads -0.429 ns.
+
+(b) R26's detailed route, cut at 10 iterations a round, left 277 router
+violations, 264 of them at the upper channel's west mouth and none at the
+lower channel's east mouth (R19: 1,559, 914 there). R26p is the partition
+with the spread pins, the TopMetal2 corridors and the new ECO; its row is
+sign-off's, and every check of its sign-off passed. R27 is the top on
+R26p's views; its global route reads -3.988 ns in the flow's SDC on the
+configuration bus's broadcast net and a new chain of single rebuffers.
 
