@@ -15,7 +15,7 @@ IEEE 1149.1 TAP runs memory BIST on all 18 SRAMs.
 
 ![routed top with the four partitions, run R18 (R19 routed it the same)](runs/img/r18_top_route.png)
 
-![top at global route on the new outline, run R26](runs/img/r26_top_grt.png)
+![top on the new outline after its cut-short detailed route, run R26](runs/img/r26_top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -24,36 +24,36 @@ and their records are in [runs/](runs/).
 
 ## Status
 
-The design is not signed off. The last full builds of both levels are R18
-and R19 (filled GDS, sign-off at both levels); every figure in the table
-below comes from them unless a later run is named.
+The partition `tae_collector` is signed off: its rebuild R26p gives
+`SIGNOFF PASS tae_collector: 30 passed` (setup +0.030 ns, hold +0.085 ns,
+DRC, LVS, antenna, IR drop 0.074%, gate-level simulation, mutants 27 of 30).
+It now carries its own TopMetal2 fill outside the corridors of the top's
+straps (29.8%), its 130 pins stand two tracks apart, its ECO buffers weak
+drivers on extracted parasitics, and its LEF gives antenna figures on every
+pin.
 
-Since R19 the floorplan, the partition's pins and four long wires have
-changed, and a rebuild from this commit gives a design whose detailed route
-and sign-off have not been run at the top:
-- The partition's 130 pins stand two tracks apart, and it carries its own
-  TopMetal2 fill outside 17 corridors where the top's straps cross it
-  (29.8% density against the kit's 25% minimum). Its ECO now buffers weak
-  drivers on extracted parasitics, and its last route repairs antennas until
-  none is left. On R19's floorplan those changes gave sign-off setup
-  +0.044 ns, no antenna net and a passing DRC (partition trial, record R21).
-- The top's outline is 3730.56 x 1988.28 um (7,417,398 um2, within the
-  locked 7,430,000 um2), with the column raised one TopMetal2 strap spacing
+The top `mocoa_tae` is not signed off. Its last full build and sign-off are
+R18 and R19, and every top figure in the table comes from them unless a later
+run is named. Since then:
+- The outline is 3730.56 x 1988.28 um (7,417,398 um2, within the locked
+  7,430,000 um2), with the column raised one TopMetal2 strap spacing
   (38.22 um) over `u_col0` and the straps on the partitions' corridors.
 - The encoder ports, the register block's read address, the threshold
   SRAM's inputs and the partitions' `bin_valid` at the bin counters are
   registered (specification, Long wires at the top). The bench passes 17 of
-  17 runs on them.
-- R26 took that top to global route on the partition's views after its
-  clock tree: 48 gcells over capacity (R19: 78), setup +0.054 ns after the
-  tree and -0.429 ns at worst on a functional path at global route, hold
-  -0.063 ns at fast. It was not routed in detail.
+  17 runs on them, and 24 of 30 mutants are caught (the bar is 85%).
+- R26, on views of the partition after its clock tree, left 48 gcells over
+  capacity at global route (R19: 78), and its detailed route, cut at 10
+  iterations a round as R19's was, 277 router violations against R19's
+  1,559, none at the lower channel's east mouth.
+- R27, on the routed partition's views, stopped at global route with
+  -3.988 ns in the flow's SDC, on the configuration bus's broadcast net and a
+  chain of single rebuffers. That is the next work.
 
-R19's open items stand with their figures in
-[signoff/pending](signoff/pending): the top's setup, electrical and clock
-rows, its cut-short route, LVS shorts and DRC markers, utilization and the
-spare distance, and the mutants (23 of 30, with the reasons the seven
-survivors are out of reach of the ports).
+R19's open items at the top stand with their figures in
+[signoff/pending](signoff/pending): setup, electrical and clock rows, the
+cut-short route, LVS shorts, DRC markers, utilization, the spare distance and
+the mutants.
 
 The RTL changed after freeze only where reports called for it: the
 partition's latency assertions (runs.rst) and the four registered long wires
@@ -65,7 +65,7 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup -0.028 ns on one endpoint at slow 1.08 V 125 C, hold +0.100 ns at fast; top setup -1.398 ns on 93 endpoints, shift recovery -0.254 ns, hold met in every mode and corner, routed with 1,559 router violations (sign-off and flat timing) | R18, R19 |
+| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.030 ns at slow 1.08 V 125 C, hold +0.085 ns at fast (R26p); top setup -1.398 ns on 93 endpoints, shift recovery -0.254 ns, hold met in every mode and corner, routed with 1,559 router violations (sign-off and flat timing) | R26p, R18, R19 |
 | throughput | 1 bin per collector per cycle | 1.0000 (`FIGURE bins_per_cycle`, workload run) | R09 sign-off bench |
 | latency, sample to row write | at most 18 cycles | 13 cycles at `TAPS` = 8, held by an RTL assertion in every run | R09 sign-off bench |
 | design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 (R01); the partition now synthesizes to 12,656 with Booth multipliers | R01, R13 |
@@ -75,8 +75,8 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 | channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL); top 24 of 30 (80% against 85%) with R26's RTL, one proved equivalent and one set aside | R09, R26 |
-| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.072% (28.3 mW, R09d); top 1.08% on VDD and 0.97% on VSS, fed at the ten TopMetal2 taps (R18) | R09d, R18 |
-| antenna, DRC with density and fill, LVS | clean, no waiver | partition: LVS clean, one antenna net (ratio 298 against 200), DRC fails only global TopMetal2 density; top: antenna passes, with the partitions' inputs unchecked for want of antenna figures in their LEF; LVS finds 21 router shorts and no open; DRC: 16,484 markers, 16,384 of them the kit's off-grid SRAM pins in the partitions, which the top reads flat while the partition's own DRC fails, 39 density windows over the notch, 59 spacing markers at the route's shorts, 2 NWell spacing at the top's SRAM corners; global densities pass over the L outline | R19 |
+| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p); top 1.08% on VDD and 0.97% on VSS, fed at the ten TopMetal2 taps (R18) | R26p, R18 |
+| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p); top: antenna passes, with the partitions' inputs unchecked for want of antenna figures in their LEF; LVS finds 21 router shorts and no open; DRC: 16,484 markers, 16,384 of them the kit's off-grid SRAM pins in the partitions, which the top reads flat while the partition's own DRC fails, 39 density windows over the notch, 59 spacing markers at the route's shorts, 2 NWell spacing at the top's SRAM corners; global densities pass over the L outline | R26p, R19 |
 | decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um | R09d |
 | memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R18 |
 | scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R18 |
