@@ -78,7 +78,7 @@ export TOP_HOLD_MARGIN = 0.1
 # Global-route capacity kept back on each layer, as a fraction. The first
 # routed top left about 120 gcells over capacity at the mouths of the lower
 # channel, and the detailed router is let loose on up to 200.
-TOP_GRT = GRT_MACRO_EXTENSION=0 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_ADJUST_UPPER=0.15 GRT_OVERFLOW_LIMIT=200 SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 \
+TOP_GRT = FLOW_REBUFFER_CHAINS=1 GRT_MACRO_EXTENSION=0 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 GRT_ADJUST_UPPER=0.15 GRT_OVERFLOW_LIMIT=200 SETUP_MARGIN=0.05 HOLD_MARGIN=0.05 \
 	SLEW_MARGIN=20 CAP_MARGIN=20
 
 # ECO
@@ -159,7 +159,7 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 3_1_global_place_files = $(TOP_SCRIPTS)/spares.tcl
 3_3_repair_files = $(TOP_SCRIPTS)/top_rebuffer.tcl
 4_1_cts_files = $(TOP_SCRIPTS)/top_rebuffer.tcl
-5_1_grt_files = $(TOP_SCRIPTS)/port_diodes.tcl
+5_1_grt_files = $(TOP_SCRIPTS)/port_diodes.tcl $(TOP_SCRIPTS)/top_rebuffer.tcl
 5_2_drt_files = $(TOP_SCRIPTS)/decap.tcl $(TOP_SCRIPTS)/drt.tcl
 5_2_drt_env = $(if $(TOP_DRT_END_ITER),TOP_DRT_END_ITER=$(TOP_DRT_END_ITER))
 5_2_drt_settings = $(TOP_DRT_END_ITER)

@@ -44,6 +44,7 @@ R26    d13839d   mocoa_tae        global route  -5.835     -9.231     -0.063    
 R26    d13839d   mocoa_tae        routed (b)    -          -          -          48        -    -
 R26p   f4984c5   tae_collector    routed        +0.030     0.000      +0.085     -         0    0.239
 R27    f4984c5   mocoa_tae        global route  -3.988     -66.63     -0.531     16        -    -
+R28    HEADR28   mocoa_tae        global route  -1.257     -102.3     -0.352     8         -    -
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -126,5 +127,6 @@ lower channel's east mouth (R19: 1,559, 914 there). R26p is the partition
 with the spread pins, the TopMetal2 corridors and the new ECO; its row is
 sign-off's, and every check of its sign-off passed. R27 is the top on
 R26p's views; its global route reads -3.988 ns in the flow's SDC on the
-configuration bus's broadcast net and a new chain of single rebuffers.
+configuration bus's broadcast net and a new chain of single rebuffers. R28
+reran R27's global-route stage with those chains removed.
 

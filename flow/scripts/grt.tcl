@@ -29,6 +29,17 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 
+# REBUFFER CHAINS
+# At the top, repair on the global route strings single buffers as the
+# earlier stages' did (R27: 16 sg13g2_buf_1 before u_combiner.align_error),
+# so with FLOW_REBUFFER_CHAINS set they go here too.
+if {[info exists ::env(FLOW_REBUFFER_CHAINS)]} {
+    source flow/scripts/top_rebuffer.tcl
+    if {[repair_without_chains]} {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+    }
+}
+
 # Repair at the top can put a buffer over a partition, far from any row, so
 # the top sets FLOW_MAX_DISPLACEMENT (um).
 if {[info exists ::env(FLOW_MAX_DISPLACEMENT)]} {
