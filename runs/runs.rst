@@ -44,7 +44,7 @@ R26    d13839d   mocoa_tae        global route  -5.835     -9.231     -0.063    
 R26    d13839d   mocoa_tae        routed (b)    -          -          -          48        -    -
 R26p   f4984c5   tae_collector    routed        +0.030     0.000      +0.085     -         0    0.239
 R27    f4984c5   mocoa_tae        global route  -3.988     -66.63     -0.531     16        -    -
-R28    HEADR28   mocoa_tae        global route  -1.257     -102.3     -0.352     8         -    -
+R28    3def4a0   mocoa_tae        global route  -1.257     -102.3     -0.352     8         -    -
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
