@@ -48,7 +48,9 @@ run is named. Since then:
   1,559, none at the lower channel's east mouth.
 - R27, on the routed partition's views, stopped at global route with
   -3.988 ns in the flow's SDC, on the configuration bus's broadcast net and a
-  chain of single rebuffers. That is the next work.
+  chain of single rebuffers. With the chains removed in that stage too (R28)
+  the worst setup is -1.257 ns and the total -102.3 ns, hold -0.352 ns at
+  fast. Closing that is the next work.
 
 R19's open items at the top stand with their figures in
 [signoff/pending](signoff/pending): setup, electrical and clock rows, the
