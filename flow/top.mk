@@ -72,6 +72,12 @@ export TOP_CAP_MARGIN = 20
 # apart. Hold is repaired with a margin (ns) that routing still eats.
 export TOP_CTS_DIAMETER = 40
 export TOP_CTS_DISTANCE = 400
+# Registers of clk and pclk per clock tap, and how far apart (ns) the taps'
+# mean arrivals may end (flow/scripts/top_clock_taps.tcl).
+export TOP_CLOCK_TAP_SINKS = 250
+export TOP_CLOCK_TAP_TOLERANCE = 0.04
+export TOP_CLOCK_TRUNK_WIRE = 500
+export TOP_CLOCK_TAP_REACH = 400
 export TOP_HOLD_MARGIN = 0.1
 
 # ROUTING
@@ -158,7 +164,7 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 6_final_files = $(TOP_FILL_RULES)
 3_1_global_place_files = $(TOP_SCRIPTS)/spares.tcl
 3_3_repair_files = $(TOP_SCRIPTS)/top_rebuffer.tcl
-4_1_cts_files = $(TOP_SCRIPTS)/top_rebuffer.tcl
+4_1_cts_files = $(TOP_SCRIPTS)/top_rebuffer.tcl $(TOP_SCRIPTS)/top_clock_taps.tcl
 5_1_grt_files = $(TOP_SCRIPTS)/port_diodes.tcl $(TOP_SCRIPTS)/top_rebuffer.tcl
 5_2_drt_files = $(TOP_SCRIPTS)/decap.tcl $(TOP_SCRIPTS)/drt.tcl
 5_2_drt_env = $(if $(TOP_DRT_END_ITER),TOP_DRT_END_ITER=$(TOP_DRT_END_ITER))
@@ -171,7 +177,7 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 3_1_global_place_settings = $(TOP_PLACE_DENSITY) $(TOP_PLACE_TIMING) $(TOP_KEEPOUT)
 3_2_scan_stitch_settings = $(TOP_CHAINS) $(TOP_LOCKUP_CELL)
 3_3_repair_settings = $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_CAP_MARGIN)
-4_1_cts_settings = $(TOP_CTS_DIAMETER) $(TOP_CTS_DISTANCE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
+4_1_cts_settings = $(TOP_CTS_DIAMETER) $(TOP_CTS_DISTANCE) $(TOP_CLOCK_TAP_SINKS) $(TOP_CLOCK_TAP_TOLERANCE) $(TOP_CLOCK_TRUNK_WIRE) $(TOP_CLOCK_TAP_REACH) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
 5_1_grt_env = $(TOP_GRT)
 5_1_grt_settings = $(TOP_GRT)
 5_3_eco_env = $(TOP_ECO)

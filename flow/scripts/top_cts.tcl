@@ -33,9 +33,20 @@ foreach inst [$block getInsts] {
 # The clock enters on the west edge and most registers sit in the strip 2 mm
 # away: with repeaters every 150 um the trunk alone took 3 ns, so the top's
 # trunk uses the largest buffer at a longer spacing.
+# One tree over the whole L put its branch points in the notch (R28), so clk's
+# and pclk's registers are first split into compact groups behind taps
+# (top_clock_taps.tcl), and the builder makes a tree below each tap.
+source flow/scripts/top_clock_taps.tcl
+set tap_nets {}
+set clock_taps {}
+foreach clock {clk pclk} {
+    set taps [make_clock_taps $clock $::env(TOP_CLOCK_TAP_SINKS)]
+    lappend tap_nets {*}$taps
+    lappend clock_taps $clock $taps
+}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $::env(TOP_CTS_DIAMETER) \
-    -distance_between_buffers $::env(TOP_CTS_DISTANCE)
+    -distance_between_buffers $::env(TOP_CTS_DISTANCE) -clk_nets [concat $tap_nets tck]
 
 # EARLY CLOCK BUFFERS
 # Each buffer stands beside the clock pin that it drives, outside the macro.
@@ -119,8 +130,27 @@ puts "clock fanout: $split buffers split nets of more than 8 loads"
 global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+# The trunk from the clock pins to the taps crosses up to 3.6 mm. With the
+# repair's own limit (1,388 um) the far taps' registers were clocked 2.2 ns
+# after the near ones' (R29's first trial), so the trunk gets repeaters at
+# TOP_CLOCK_TRUNK_WIRE um.
+repair_clock_nets -max_wire_length $::env(TOP_CLOCK_TRUNK_WIRE)
 detailed_placement -max_displacement {1000 1000}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tae_collector"} continue
+    puts [format "clock pin of %s: arrival %.3f ns" [$inst getName] \
+        [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]
+}
+
+# TAP BALANCE
+# The taps stand at different distances from the clock pins, so the early
+# ones get buffers in front until the groups' mean arrivals agree.
+foreach {clock taps} $clock_taps {
+    set spread [balance_clock_taps $taps $::env(TOP_CLOCK_TAP_TOLERANCE)]
+    if {$spread > 3 * $::env(TOP_CLOCK_TAP_TOLERANCE)} {
+        error [format "clock taps: %s's arrivals still spread over %.3f ns" $clock $spread]
+    }
+}
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which the tree has now set.
