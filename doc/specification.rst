@@ -722,9 +722,26 @@ their arcs, which the tree builder does not read. At the top each partition's
 ``clk`` pin therefore also gets a root buffer of its own, so that the
 partitions' registers and the top's registers are clocked at similar times.
 
-The top's clock enters on the west edge and most of its registers sit in the
-strip, about 2 mm away. Its trunk uses the kit's largest buffer every 400 um.
-With buffers every 150 um the trunk alone took 3 ns.
+The top's clock enters on the west edge and its registers fill an L around
+the notch's south-west corner, 1.7 to 3.7 mm from the pin. One tree over the
+whole L puts its branch points in the notch and over the partitions, and
+legalization moved those buffers up to 1 mm: in R28 the registers of ``clk``
+were clocked between 3.16 and 4.24 ns (5th to 95th percentile, slow corner)
+and the hold buffers that this skew called for lay on the worst setup paths.
+The top therefore builds its trees in two levels. The registers of ``clk``
+and ``pclk`` are split into compact groups of about 250 by k-means on their
+locations, and any register more than 400 um from its group's centre (the
+spare registers at the west-edge pin groups) seeds a group of its own. Each
+group gets a tap buffer at the register nearest its centre and its own tree
+below it, with leaves of at most 8 sinks and the kit's largest buffer at the
+root. The trunk from each clock pin to the taps gets repeaters at most
+500 um apart; at the repair's own limit of 1,388 um the far taps lagged the
+near ones by 2.2 ns. The taps are then balanced by measurement: buffers go in
+front of each early tap until every group's mean arrival is within 40 ps of
+the latest group's. In R29 this gave 20 taps of ``clk`` from 1.84 to 3.11 ns
+before balancing and 3.09 to 3.18 ns after it, with 168 pad buffers, and the
+registers' clock within 3.13 to 3.46 ns (5th to 95th percentile) on the
+global route.
 
 The SDC is read again once the tree is built, so the port budgets count from
 the registers' mean clock arrival.

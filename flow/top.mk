@@ -57,6 +57,10 @@ export TOP_TAP_KEEPOUT = 200.0
 # Target density, and 1 for timing-driven global placement.
 export TOP_PLACE_DENSITY ?= 0.60
 export TOP_PLACE_TIMING ?= 0
+# Gate groups of spares along the soft keep-outs stand at most this many um
+# apart (flow/scripts/top_channel_spares.tcl): 150 um keeps a 30 um channel
+# within 85 um of a group's centre, as spares.tcl does elsewhere.
+export TOP_CHANNEL_SPARE_PITCH = 150
 
 # REPAIR
 # Setup margin (ns), slew and capacitance margins (%). Repair sets no
@@ -151,6 +155,13 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 # iterations, for a quicker sign-off of the routed top.
 TOP_FINAL_FROM ?= 5_4_drt
 TOP_DRT_END_ITER ?=
+# The detailed routes and the ECO between them run at a thread count of their
+# own, so that a rebuild repeats the route that a trial made; the stages
+# before them run at THREADS.
+TOP_ROUTE_THREADS ?= 8
+5_2_drt_threads = $(TOP_ROUTE_THREADS)
+5_3_eco_threads = $(TOP_ROUTE_THREADS)
+5_4_drt_threads = $(TOP_ROUTE_THREADS)
 6_final_before = $(TOP_FINAL_FROM)
 # The top fills Metal2 to Metal5 with the partition's smaller shapes
 # (collector.mk). Density counts over the L outline, without the notch: there
@@ -162,7 +173,7 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 6_final_env = FLOW_FILL_RULES=$(TOP_FILL_RULES) FLOW_FILLED_BLOCKS=tae_collector:TopMetal2
 6_final_settings = $(TOP_FILL_RULES) tae_collector:TopMetal2
 6_final_files = $(TOP_FILL_RULES)
-3_1_global_place_files = $(TOP_SCRIPTS)/spares.tcl
+3_1_global_place_files = $(TOP_SCRIPTS)/spares.tcl $(TOP_SCRIPTS)/top_channel_spares.tcl
 3_3_repair_files = $(TOP_SCRIPTS)/top_rebuffer.tcl
 4_1_cts_files = $(TOP_SCRIPTS)/top_rebuffer.tcl $(TOP_SCRIPTS)/top_clock_taps.tcl
 5_1_grt_files = $(TOP_SCRIPTS)/port_diodes.tcl $(TOP_SCRIPTS)/top_rebuffer.tcl
@@ -174,7 +185,7 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 	$(TOP_KEEPOUT) $(TOP_GROWTH) $(TOP_PLACE_UTIL) $(TOP_DIE_AREA)
 2_2_macros_settings = $(TOP_CHANNEL) $(TOP_KEEPOUT) $(TOP_MOUTH)
 2_5_pdn_settings = $(TOP_SUPPLY_TAPS) $(TOP_TAP_KEEPOUT) $(TM2_STRAP_WIDTH) $(TM2_STRAP_SPACING)
-3_1_global_place_settings = $(TOP_PLACE_DENSITY) $(TOP_PLACE_TIMING) $(TOP_KEEPOUT)
+3_1_global_place_settings = $(TOP_PLACE_DENSITY) $(TOP_PLACE_TIMING) $(TOP_KEEPOUT) $(TOP_CHANNEL_SPARE_PITCH)
 3_2_scan_stitch_settings = $(TOP_CHAINS) $(TOP_LOCKUP_CELL)
 3_3_repair_settings = $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_CAP_MARGIN)
 4_1_cts_settings = $(TOP_CTS_DIAMETER) $(TOP_CTS_DISTANCE) $(TOP_CLOCK_TAP_SINKS) $(TOP_CLOCK_TAP_TOLERANCE) $(TOP_CLOCK_TRUNK_WIRE) $(TOP_CLOCK_TAP_REACH) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
@@ -197,7 +208,8 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sum
 	@echo "stage $(1)"
 	@start=$$$$(date +%s); \
 	TOP_IN=$(TOP_DIR)/$($(1)_before).odb TOP_OUT=$$@ TOP_STAGE=$(1) TOP_DIR=$(TOP_DIR) \
-	FLOW_OUT=$$@ $(call TOP_ROUTE_ENV,$(1)) $($(1)_env) $(TOP_OPENROAD) $(TOP_SCRIPTS)/$($(1)_script).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	FLOW_OUT=$$@ $(call TOP_ROUTE_ENV,$(1)) $($(1)_env) $(OPENROAD) -no_init -no_splash -threads $(or $($(1)_threads),$(THREADS)) -exit \
+	$(TOP_SCRIPTS)/$($(1)_script).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	|| { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/times.txt
 endef

@@ -19,16 +19,23 @@ source flow/scripts/spares.tcl
 
 # KEEP-OUTS AFTER PLACEMENT
 # With TOP_KEEPOUT place, the keep-outs turn soft, so that later buffers can
-# stand in the channels and margins. The notch and the rows above the SRAMs
-# stay closed.
+# stand in the channels and margins. The notch, the rows above the SRAMs and
+# the margin above the column stay closed. Until R29 the upper channel and the
+# west margin above it stayed closed too, since they lie above half the
+# height: the APB and test nets then crossed the upper channel's 1.66 mm with
+# every buffer at its west mouth, where the detailed route left 264 of R26's
+# 277 violations.
 if {$::env(TOP_KEEPOUT) eq "place"} {
     set block [ord::get_db_block]
-    set middle [expr {[[$block getDieArea] yMax] / 2}]
+    set die [$block getDieArea]
+    set middle [expr {[$die yMax] / 2}]
+    set half_width [expr {[$die xMax] / 2}]
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
-        if {[$box yMin] >= $middle || [$box yMax] == $middle} continue
+        if {[$box xMin] >= $half_width || [$box yMax] == $middle || ([$box yMax] == [$die yMax] && [$box xMin] > 0)} continue
         $blockage setSoft
     }
+    source flow/scripts/top_channel_spares.tcl
 }
 
 write_db $::env(TOP_OUT)
