@@ -45,6 +45,10 @@ R26    d13839d   mocoa_tae        routed (b)    -          -          -         
 R26p   f4984c5   tae_collector    routed        +0.030     0.000      +0.085     -         0    0.239
 R27    f4984c5   mocoa_tae        global route  -3.988     -66.63     -0.531     16        -    -
 R28    3def4a0   mocoa_tae        global route  -1.257     -102.3     -0.352     8         -    -
+R29    12b0cc7   mocoa_tae        global route  -0.205     -0.680     +0.042     16        -    -
+R30    90bd4c3   mocoa_tae        global route  -0.745     -1.647     +0.084     5         -    -
+R31    (c)       mocoa_tae        global route  -          -          -          147       -    -
+R26r   f640c96   tae_collector    routed        +0.030     0.000      +0.085     -         0    0.239
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -54,7 +58,8 @@ Records: ``r01_taps.rst`` (filter size against the cell budget),
 ``r11_top_global_route.rst``, ``r13_rebuild_top_route.rst``,
 ``r14_top_first_route.rst``, ``r15_top_signoff_and_trials.rst``,
 ``r18_rebuild_and_top_signoff.rst``, ``r19_fill_and_top_drc.rst``,
-``r20_top_grt_trials.rst``.
+``r20_top_grt_trials.rst``, ``r21_pins_outline_and_long_wires.rst``,
+``r29_clock_taps_and_channels.rst``.
 
 RTL freeze is declared on the RTL of commit ``49c54e3``, which R09 and R10
 were built from. A later RTL change needs a reason from a report, a review or
@@ -129,4 +134,13 @@ sign-off's, and every check of its sign-off passed. R27 is the top on
 R26p's views; its global route reads -3.988 ns in the flow's SDC on the
 configuration bus's broadcast net and a new chain of single rebuffers. R28
 reran R27's global-route stage with those chains removed.
+
+(c) R29 to R31 (record ``r29_clock_taps_and_channels.rst``) build the top's
+clock tree as taps over compact groups of registers, balanced by measured
+arrival, and open the upper channel to buffers and spares. R30's worst flow
+path is a scan path timed at the core period; its worst functional path
+reads -0.130 ns. R31 is R30's commit with the outline narrowed to
+W = 3,686.40 um, stopped after the global route's first pass. R26r is the
+partition rebuilt from a clean checkout at 4 threads; its row is sign-off's,
+equal to R26p's.
 

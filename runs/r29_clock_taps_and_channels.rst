@@ -1,0 +1,152 @@
+R29 to R31: the top's clock taps, the upper channel and a partition rebuild
+=============================================================================
+
+These runs take the top from R27's placement (views of the signed-off
+partition R26p) through its clock tree and global route in trial folders of
+their own, at 4 threads to the global route and 8 for the detailed routes.
+Beside them the partition was rebuilt from a clean checkout of ``f640c96``
+at ``make``'s default of 4 threads and signed off.
+
+The skew behind R28's misses
+----------------------------
+
+R28's worst setup path at global route (-1.257 ns, ``u_combiner.level[11]``
+to ``u_combiner.bin_peak_col[1]``) carried five ``sg13g2_dlygate4sd3_1`` hold
+cells, 3.7 ns of its 9.98 ns, and its worst hold path (-0.352 ns at fast,
+``u_combiner.product_index[30]`` to ``u_combiner.g_fifo[2]...entry2[27]``)
+had 0.70 ns of clock skew between two registers of one unit. The registers'
+clock arrival on R28's global route, read at every register clock pin
+(slow corner, latest edge, 3,741 registers of ``clk`` outside the TAP and the
+bridge)::
+
+   run   min     5th pct  95th pct  max     fast 5th to 95th
+   R28   2.25    3.16     4.24      4.74    1.52 to 2.10 ns
+
+Mapped over the die in 250 um squares, the mean arrival rose from 2.6 ns
+beside the notch's south-west corner to 4.2 ns at the east end. The tree
+builder reported a sink region of 197 x 102 wire units of 18.9 um, the whole
+die: the spare registers at the west-edge pin groups stretched it to x = 0,
+and its first branch points fell in the notch and over the partitions. Many
+of its buffers stood at x = 1,853.28 um, the first legal site west of the
+notch, and drove trees 1 mm away (``clkbuf_6_40_0_clk`` at (1,853, 1,387) um
+to leaves at (2,830, 952) um through two repair buffers, 1.2 ns). The hold
+repair then put delay cells on paths that were also setup-critical.
+
+Change (R29): clock taps
+------------------------
+
+``flow/scripts/top_clock_taps.tcl``, called by ``top_cts.tcl``:
+
+- The registers of ``clk`` and ``pclk`` are split by k-means on their
+  locations into groups of about ``TOP_CLOCK_TAP_SINKS`` = 250, and any
+  register farther than ``TOP_CLOCK_TAP_REACH`` = 400 um from its group's
+  centre seeds a group of its own. Each group gets a ``sg13g2_buf_16`` tap at
+  the register nearest its centre, and the tree builder builds one tree per
+  tap (``-clk_nets``).
+- The trunk from each clock pin to its taps gets repeaters at most
+  ``TOP_CLOCK_TRUNK_WIRE`` = 500 um apart. A first trial with the repair's
+  own limit (1,388 um) left the far taps 2.2 ns after the near ones.
+- The taps are balanced by measurement: a buffer goes in front of each tap
+  whose registers' mean arrival is more than ``TOP_CLOCK_TAP_TOLERANCE`` =
+  40 ps before the latest tap's, round by round. The target is fixed at the
+  latest tap before balancing; the first trial recomputed it every round, and
+  taps padded past it pulled all others to 6 ns.
+
+In R29 this made 20 taps of ``clk`` (two of 4 and 7 registers at the west
+edge) and 3 of ``pclk``. The tree stage's log::
+
+   clock tap clock_tap_clk_0_net: mean register arrival 1.841 ns before balancing
+   clock tap clock_tap_clk_8_net: mean register arrival 3.111 ns before balancing
+   clock tap clock_tap_clk_16_net: mean register arrival 0.715 ns before balancing
+   clock taps: 168 pad buffers, tap arrivals 3.085 to 3.181 ns
+   clock taps: 3 pad buffers, tap arrivals 2.169 to 2.189 ns
+
+The same reading on R29's global route as on R28's::
+
+   run   min     5th pct  95th pct  max     fast 5th to 95th
+   R29   2.18    3.13     3.46      3.50    1.37 to 1.45 ns
+
+The tree stage's hold repair put in 61 buffers against R27's 473.
+
+The partitions' clock pins stay on the trunk with a buffer each. Their
+arrival at the tree stage was 1.125 ns (``u_col1``, ``u_col2``), 1.789 ns
+(``u_col3``) and 2.415 ns (``u_col0``); with the partition's own 1.7 to
+1.9 ns inside, ``u_col0``'s registers are clocked about 1 ns after the top's.
+They are not balanced against the taps.
+
+Change (R30): the upper channel and spares along the channels
+-------------------------------------------------------------
+
+- ``top_global_place.tcl`` turned every keep-out above half the height back
+  to hard after placement, so the upper channel and the west margin above it
+  took no cell: the APB and test nets crossed the channel's 1.66 mm with
+  their buffers at its west mouth, where R26's route left 264 of its 277
+  violations. Only the notch, the rows above the SRAMs and the margin above
+  the column stay hard now.
+- Spares: ``spares.tcl`` places its groups while the channels are hard, and
+  R29's repair buffers in the lower channel stood 844.8 um from a group
+  (``wire3004`` at (850.8, 682.3) um). ``top_channel_spares.tcl`` puts a gate
+  group (two ties and the five gates of a group, no flop) every 150 um along
+  each soft keep-out: 41 groups. On R30's global route check-layout reads
+  ``spare distance: 84.7 um from _41752_ at (3546.5, 814.6) to spare_84``.
+  ``spares.tcl`` is an input of the signed-off partition's placement, so the
+  tie wiring is repeated in the new script rather than moved to a shared
+  procedure.
+
+Global route
+------------
+
+The stage's report (flow SDC, global-route parasitics)::
+
+   run   setup slow        TNS        hold fast   gcells over
+   R28   -1.257            -102.27    -0.352      8
+   R29   -0.205            -0.680     +0.042      16
+   R30   -0.745 (-0.130)   -1.647     +0.084      5
+
+R30's worst flow path is ``u_regs.snap_bins1[15]`` to ``scan_out[0]``, a scan
+path that the flow SDC times at the core period; its worst functional path
+is ``u_tracker.distance[7]`` to ``u_tracker.weight_low_product[23]``,
+-0.130 ns (R29: -0.096 ns). R29's 16 gcells over lay at ``u_col1``'s pin
+corner (x 1,692 to 1,735 um, y 605 to 626 um) and at the upper channel's
+west mouth; R30 left 5 (congestion map ``img/r30_top_congestion.png`` and
+layout ``img/r30_top_grt.png``, both from R30's global route).
+
+R29's detailed route (no iteration limit) went 18,297, 7,567, 7,158, 464,
+191, 140, 136, 111, 102 and 102 violations in its first ten iterations; it
+was stopped there for R30.
+
+Utilization (R31, not kept)
+---------------------------
+
+check-layout counts the cells over the core less the macros and the hard
+keep-outs. With the upper channel and the west margin above it soft, R30's
+free core grew from 1,170,460 to 1,234,258 um2 and its cells at global route
+filled 49.7% (R29: 52.2%). R31 narrowed the outline to W = 3,686.40 um
+(``TOP_DIE_AREA`` 7,329,700 um2), where the same cells would fill 52.5%: the
+gap beside the notch shrank from 177.36 to 155.28 um, and the global route's
+first pass took 25 min 54 s and left 147 gcells over capacity (R30: 5 in
+3 min 58 s), 66 on Metal2 and 53 on Metal3, at the upper channel's east
+mouth (x 1,519 to 1,685 um, y 1,267 to 1,390 um), at the notch's corner and
+at the upper channel's west mouth. It was stopped, and the outline stays at
+R30's.
+
+Partition rebuild at 4 threads
+------------------------------
+
+``make collector-handoff THREADS=4`` from a clean checkout of ``f640c96``,
+with an empty build folder, took 5,454 s, and ``signoff run
+signoff/tae_collector.toml -j 4`` on it 2,231 s::
+
+   SIGNOFF PASS tae_collector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal R26p's, which was built at 10 threads (setup +0.030452 ns,
+hold +0.085358 ns, 28.326 mW, 12,652 cells), and its timing views and LEF are
+byte for byte R26p's.
+
+CI
+--
+
+``.ci/run`` with an empty build folder and an empty ``HOME`` at ``90bd4c3``
+(R30's commit) passed its five groups in 870 s::
+
+   ci: 5 passed, 0 failed
