@@ -120,7 +120,7 @@ top-synth: $(TOP_DIR)/1_synth.odb
 # when the content of its script, its settings, the views or the database
 # before it changes.
 TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_scan_stitch 3_3_repair 3_4_detail_place \
-	4_1_cts 5_1_grt 5_2_drt 5_3_eco 5_4_drt 6_final
+	4_1_cts 5_1_grt 5_2_drt 5_3_eco 5_4_drt 5_5_scan_eco 6_final
 2_1_floorplan_script = top_floorplan
 2_2_macros_script = top_macros
 2_3_pins_script = top_pins
@@ -135,6 +135,7 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 5_2_drt_script = top_drt
 5_3_eco_script = eco
 5_4_drt_script = top_drt
+5_5_scan_eco_script = top_scan_eco
 6_final_script = final
 2_1_floorplan_before = 1_synth
 2_2_macros_before = 2_1_floorplan
@@ -150,10 +151,13 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 5_2_drt_before = 5_1_grt
 5_3_eco_before = 5_2_drt
 5_4_drt_before = 5_3_eco
-# TOP_FINAL_FROM=5_2_drt finishes the first detailed route without the ECO
-# and its second route, and TOP_DRT_END_ITER stops that route after so many
-# iterations, for a quicker sign-off of the routed top.
-TOP_FINAL_FROM ?= 5_4_drt
+5_5_scan_eco_before = 5_4_drt
+# The scan ECO (top_scan_eco.tcl) moves a synchronizer's first stage off a
+# lockup latch on the routed database. TOP_FINAL_FROM=5_2_drt finishes the
+# first detailed route without the ECOs and the second route, and
+# TOP_DRT_END_ITER stops that route after so many iterations, for a quicker
+# sign-off of the routed top.
+TOP_FINAL_FROM ?= 5_5_scan_eco
 TOP_DRT_END_ITER ?=
 # The detailed routes and the ECO between them run at a thread count of their
 # own, so that a rebuild repeats the route that a trial made; the stages
@@ -162,6 +166,7 @@ TOP_ROUTE_THREADS ?= 8
 5_2_drt_threads = $(TOP_ROUTE_THREADS)
 5_3_eco_threads = $(TOP_ROUTE_THREADS)
 5_4_drt_threads = $(TOP_ROUTE_THREADS)
+5_5_scan_eco_threads = $(TOP_ROUTE_THREADS)
 6_final_before = $(TOP_FINAL_FROM)
 # The top fills Metal2 to Metal5 with the partition's smaller shapes
 # (collector.mk). Density counts over the L outline, without the notch: there
