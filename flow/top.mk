@@ -136,7 +136,7 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 5_3_eco_script = eco
 5_4_drt_script = top_drt
 5_5_scan_eco_script = top_scan_eco
-6_final_script = final
+6_final_script = top_final
 2_1_floorplan_before = 1_synth
 2_2_macros_before = 2_1_floorplan
 2_3_pins_before = 2_2_macros
@@ -177,7 +177,7 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 # top's straps, so the top fills that layer only outside them.
 6_final_env = FLOW_FILL_RULES=$(TOP_FILL_RULES) FLOW_FILLED_BLOCKS=tae_collector:TopMetal2
 6_final_settings = $(TOP_FILL_RULES) tae_collector:TopMetal2
-6_final_files = $(TOP_FILL_RULES)
+6_final_files = $(TOP_FILL_RULES) $(TOP_SCRIPTS)/final.tcl
 3_1_global_place_files = $(TOP_SCRIPTS)/spares.tcl $(TOP_SCRIPTS)/top_channel_spares.tcl
 3_3_repair_files = $(TOP_SCRIPTS)/top_rebuffer.tcl
 4_1_cts_files = $(TOP_SCRIPTS)/top_rebuffer.tcl $(TOP_SCRIPTS)/top_clock_taps.tcl
