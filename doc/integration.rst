@@ -147,10 +147,14 @@ clock pin                  slow    typical  fast    run
 partition ``clk`` pin      1.704   1.092    0.750   R19 partition sign-off
 =========================  ======  =======  ======  ===========================
 
-Figures are in ns. The spread of ``clk`` over its port registers is 0.653 ns
-at the slow corner against the 0.5 ns limit (R19), an open item below. The
-top's timing views carry these latencies in their arcs and are written
-without the clock ports' driving cell.
+Figures are in ns and come from R19's tree. Since R29 the top builds its
+tree below taps over compact groups of registers, balanced by measured
+arrival (specification, Clock trees), and ``clk`` reaches the top's
+registers between 3.13 and 3.46 ns at the slow corner (5th to 95th
+percentile, R29's global route). The table has not been measured again on
+that tree. R30a's sign-off passes port skew and clock-pin slew in every
+mode. The top's timing views carry these latencies in their arcs and are
+written without the clock ports' driving cell.
 
 Port budgets
 ------------
@@ -245,40 +249,28 @@ Open items
 ----------
 
 Every row of the sign-off's pending list, with what stands in for it today,
-and the open items of integration itself. The figures are R19's.
+and the open items of integration itself. The partition has no open row. The
+top's figures are from R30a, its first route with no iteration limit, which
+stops before the flow's ECO.
 
 =======================================  ===========================================  ================================
 item                                     state                                        stand-in
 =======================================  ===========================================  ================================
-``tae_collector:slack:setup/*``          -0.028 ns on one endpoint at slow            none
-``tae_collector:antenna:nets``           one net, ratio 298 against 200               none
-``tae_collector:drc:rule/TM2.c``         TopMetal2 density fails in the partition     the top's DRC, whose global
-                                         alone                                        TopMetal2 density passes
-``tae_collector:record``                 last record R09d                             none
-``mocoa_tae:slack:*``                    setup -1.398 ns (93 endpoints), shift        none
-                                         recovery -0.254 ns
-``top_flat``                             ``check-flat`` fails the same setup paths    none
-``mocoa_tae:electrical:*``               slew 2.774 ns, capacitance 752.8 fF          none
-``mocoa_tae:clocks:*``                   ``clk`` port skew 0.653 ns, clock-pin slew   none
-                                         386 ps
-``top_route``, ``mocoa_tae:routing:*``   1,559 router violations, 212 shorts at the   none
-                                         channel mouths
-``mocoa_tae:lvs:*``                      21 shorts, and the partition's own           none
-                                         sign-off is not a pass
-``mocoa_tae:drc:*``                      39 notch windows, 59 spacing markers at the  the chip's DRC for the windows
-                                         route's shorts, 2 NW.b1
-``mocoa_tae:drc:rule/metal1_pin_``       ``tool:`` row, 16,384 markers inside the     ``make check-offgrid``
-``Offgrid``                              kit's SRAMs in the partitions' GDS
-``top_layout``                           utilization 51.1% against 52%, spare         none
-                                         distance 1,057.5 um
-``mocoa_tae:mutants:all``                23 of 30 caught against 26                   none
+``mocoa_tae:slack:*``                    setup -0.678 ns on 10 endpoints in func      none
+                                         and bist, without the ECO's repair
+``top_flat``                             ``check-flat`` on R30a, see below            none
+``mocoa_tae:electrical:*``               slew and capacitance on 16 pins at slow,     none
+                                         on nets to the west-edge pins
+``mocoa_tae:drc:rule/*Fil.h``,           ``tool:`` rows, 39 markers in the windows    ``make check-window-density``
+``mocoa_tae:drc:rule/AFil.g2``           over the notch
+``top_layout``                           utilization 49.7% against 52%                none
+``mocoa_tae:mutants:all``                24 of 30 caught against 26                   none
 ``mocoa_tae:record``                     no run of the top recorded                   none
-partition LEF antenna figures            none on its 130 pins, so ``make handoff``    none
-                                         fails and the top's antenna check skips
-                                         the partitions' inputs
-summed IR drop                           within the limit on estimated power          ``make check-ir``
+density windows wholly in the notch      4 windows, judged only in the chip          none
 keep-out for the analog ring             not defined                                  none
 =======================================  ===========================================  ================================
 
-The top's route, DRC and sign-off have not been run since the rows were cut
-round the top's SRAMs (R20h), so every top figure here is R19's.
+The crossings check failed on R30a, where a scan chain ran from a
+synchronizer's first stage into a lockup latch. The flow's scan ECO stage now
+moves such a stage on the routed database. The DRC reads each partition as a
+black box, since the partition's own DRC and LVS pass on the same GDS.

@@ -150,3 +150,79 @@ CI
 (R30's commit) passed its five groups in 870 s::
 
    ci: 5 passed, 0 failed
+
+R30a: the first route without an iteration limit, and its sign-off
+------------------------------------------------------------------
+
+R30's first detailed route (``5_2_drt``, 8 threads) ran to the router's own
+end: 17,844, 7,108 and 316 violations in its first iterations, then 55, 2
+and 0, and three rounds of diode repair (26, 1 and 0 antenna nets), in
+4,433 s. R30a is that route finished without the ECO and the second route
+(``TOP_FINAL_FROM=5_2_drt``), so that sign-off could start while R30's ECO
+and second route ran. Its layout is ``img/r30a_top_route.png``.
+
+Sign-off on R30a (``signoff run signoff/mocoa_tae.toml -D top=build/r30a
+-j 4``, 3,261 s)::
+
+   SIGNOFF FAIL mocoa_tae (not signed off): 22 passed; failed: crossings,
+   routing, drc, lvs, clocks; open: mutants, slack, electrical, record
+
+Routing, LVS and clocks failed only on their pending rows, under which
+nothing failed any more; the rows are gone. The DRC read each partition as a
+black box for the first time (``black boxes, not checked inside:
+tae_collector (passed in .../signoff/tae_collector/report.json)``), and the
+16,384 off-grid markers inside the partitions' SRAMs went with it.
+
+========================  ===========================  ==============================
+check                     R19                          R30a
+========================  ===========================  ==============================
+router violations         1,559 (cut at 10 a round)    0
+LVS                       21 shorts                    clean
+setup, func (slow)        -1.398 ns, 93 endpoints      -0.678 ns, 10 endpoints
+hold                      met                          met, +0.083 ns
+port skew, ``clk``        0.653 ns                     within 0.5 ns
+slew, capacitance (slow)  10 and 14 pins               16 and 16 pins
+DRC markers               16,484                       40, then 39
+IR drop, VDD and VSS      1.08%, 0.97%                 1.04%, 0.93% (167.0 mW)
+mutants                   23 of 30                     24 of 30
+========================  ===========================  ==============================
+
+The remaining failures:
+
+- crossings: ``stage 1 of 2 (u_bridge.u_response_fifo.g_pointer_sync[0]
+  .u_write_to_read.stage1) must feed one flip-flop of its own clock and
+  nothing else, and feeds scan_lockup7_1``. Chain 7 ran from the first stage
+  of ``g_pointer_sync[2]`` through that of ``g_pointer_sync[0]`` into the
+  lockup latch ahead of the TAP's registers. The stitch keeps a first stage
+  from ending a chain but not from ending a clock domain's run. The new
+  stage ``5_5_scan_eco`` (``top_scan_eco.tcl``) moves such a stage ahead of
+  the nearest earlier register of its clock that is not a first stage, by
+  moving the scan inputs between the chain's nets, and routes the touched
+  nets again. On R30a's route it reported ``g_pointer_sync[0]...stage1 now
+  comes before u_bridge.u_request_fifo.write_binary[2], ahead of
+  scan_lockup7_1, 1 register(s) between`` and left 0 router violations after
+  10 minutes. The stitch itself is unchanged, since the stages after it
+  would all run again.
+- drc: one ``M5Fil.c`` marker at (0.5, 1312.2) um, a Metal5 fill shape
+  0.40 um below an APB pin on the west edge, which ``density_fill`` does not
+  see. The top's final stage (``top_final.tcl``) now removes the fill within
+  1 um of each pin (52 shapes); a DRC run alone on R30a's new GDS left only
+  the 39 density markers in the windows over the notch, every one in a
+  window that the notch cuts or covers. Those are ``tool:`` rows now, and
+  ``make check-window-density`` passes on the same GDS (worst AFil.g2
+  32.27%, M2Fil.h 30.26% against 25%).
+- slack: ``u_regs.read_address[5]`` to ``u_regs.response_rdata[14]``,
+  -0.678 ns, 10 endpoints, all without the ECO's repair. R30's ECO read
+  -0.68 ns on its extraction and +0.065 ns after repair (38 cells added,
+  6 resized).
+- electrical: 16 pins at slow, on nets between the west-edge pins and the
+  logic (``u_regs.snap_bins1[15]/Q`` 1,174 fF, the last register of chain 0
+  driving ``scan_out[0]``; ``wire3132/A`` slew 5.039 ns; ``input278/X``
+  724.2 fF), also before the ECO's repair.
+- mutants: 24 of 30, as before.
+
+``check-layout`` on R30a: the spares pass (145 groups, 2.38%, farthest cell
+85.7 um from a group), decap fills every stretch (38,746 cells), and
+utilization reads 49.7%. ``check-scan`` passes every chain on R30a's
+netlists. ``make check-ir`` with R30a's sign-off: 1.39% on VDD and 1.24% on
+VSS for both levels at 1.25 times typical-corner power, against 2%.

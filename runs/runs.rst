@@ -49,6 +49,7 @@ R29    12b0cc7   mocoa_tae        global route  -0.205     -0.680     +0.042    
 R30    90bd4c3   mocoa_tae        global route  -0.745     -1.647     +0.084     5         -    -
 R31    (c)       mocoa_tae        global route  -          -          -          147       -    -
 R26r   f640c96   tae_collector    routed        +0.030     0.000      +0.085     -         0    0.239
+R30a   90bd4c3   mocoa_tae        routed (d)    -0.678     -2.661     +0.083     5         40   0.614
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -143,4 +144,10 @@ reads -0.130 ns. R31 is R30's commit with the outline narrowed to
 W = 3,686.40 um, stopped after the global route's first pass. R26r is the
 partition rebuilt from a clean checkout at 4 threads; its row is sign-off's,
 equal to R26p's.
+
+(d) R30a is R30's first detailed route, run to the router's own end with no
+iteration limit (0 violations) and finished without the flow's ECO and
+second route, so that sign-off could start early. Its row is sign-off's. Of
+its 40 DRC markers, one was a fill shape beside a pin, which the top's
+final stage now removes; the other 39 are density windows over the notch.
 

@@ -13,9 +13,7 @@ IEEE 1149.1 TAP runs memory BIST on all 18 SRAMs.
 
 ![routed partition, run R09d](runs/img/r09_collector_route.png)
 
-![routed top with the four partitions, run R18 (R19 routed it the same)](runs/img/r18_top_route.png)
-
-![top on the new outline after its cut-short detailed route, run R26](runs/img/r26_top_route.png)
+![routed top with the four partitions, run R30a (detailed route to zero violations, fill not shown)](runs/img/r30a_top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -24,62 +22,79 @@ and their records are in [runs/](runs/).
 
 ## Status
 
-The partition `tae_collector` is signed off: its rebuild R26p gives
+The design is not signed off.
+
+The partition `tae_collector` is signed off. Its rebuild R26p gives
 `SIGNOFF PASS tae_collector: 30 passed` (setup +0.030 ns, hold +0.085 ns,
 DRC, LVS, antenna, IR drop 0.074%, gate-level simulation, mutants 27 of 30).
-It now carries its own TopMetal2 fill outside the corridors of the top's
-straps (29.8%), its 130 pins stand two tracks apart, its ECO buffers weak
-drivers on extracted parasitics, and its LEF gives antenna figures on every
-pin.
+R26r rebuilt it from a clean checkout of `f640c96` at `make`'s default of 4
+threads, and sign-off again gave `SIGNOFF PASS` with the same figures and
+byte-identical timing views and LEF.
 
-The top `mocoa_tae` is not signed off. Its last full build and sign-off are
-R18 and R19, and every top figure in the table comes from them unless a later
-run is named. Since then:
-- The outline is 3730.56 x 1988.28 um (7,417,398 um2, within the locked
-  7,430,000 um2), with the column raised one TopMetal2 strap spacing
-  (38.22 um) over `u_col0` and the straps on the partitions' corridors.
-- The encoder ports, the register block's read address, the threshold
-  SRAM's inputs and the partitions' `bin_valid` at the bin counters are
-  registered (specification, Long wires at the top). The bench passes 17 of
-  17 runs on them, and 24 of 30 mutants are caught (the bar is 85%).
-- R26, on views of the partition after its clock tree, left 48 gcells over
-  capacity at global route (R19: 78), and its detailed route, cut at 10
-  iterations a round as R19's was, 277 router violations against R19's
-  1,559, none at the lower channel's east mouth.
-- R27, on the routed partition's views, stopped at global route with
-  -3.988 ns in the flow's SDC, on the configuration bus's broadcast net and a
-  chain of single rebuffers. With the chains removed in that stage too (R28)
-  the worst setup is -1.257 ns and the total -102.3 ns, hold -0.352 ns at
-  fast. Closing that is the next work.
+The top `mocoa_tae` is not signed off. R30a is its first route with no
+iteration limit, on the outline of R26 (3730.56 x 1988.28 um) and the
+signed-off partition's views, built at `90bd4c3` (record
+`r29_clock_taps_and_channels.rst`). Its sign-off gives
+`SIGNOFF FAIL mocoa_tae (not signed off): 22 passed`. These pass:
+routing (0 router violations), LVS, antenna, equivalence, the power grid,
+IR drop, clocks (port skew and clock-pin slew), hold in every mode and
+corner, gate-level simulation, the bench and coverage. DRC, with the
+partitions as black boxes now, leaves only the 39 density markers in the
+windows over the notch (`tool:` rows, with `make check-window-density`
+standing in, which passes). Open:
+- Setup -0.678 ns on 10 endpoints (`u_regs.read_address[5]` to
+  `u_regs.response_rdata[14]`), in R30a, which stops before the flow's
+  ECO. The full flow (R30) repairs on extracted parasitics (+0.065 ns after
+  the ECO's repair) and routes again; its sign-off had not finished when
+  this landed.
+- Slew and capacitance on 16 pins at slow, all on nets between the west-edge
+  pins and the logic (worst `u_regs.snap_bins1[15]/Q` 1,174 fF against
+  600 fF, on `scan_out[0]`), again without the ECO's repair.
+- Mutants 24 of 30 (80% against 85%), with three attempts recorded in
+  [signoff/pending](signoff/pending).
+- Utilization 49.7% against 52%: the upper channel now takes buffers and
+  spares, so it counts as free core. Narrowing the outline to 52.5% (R31)
+  overflowed 147 gcells at global route.
+- The crossings check failed on R30a, where a chain passed from a
+  synchronizer's first stage into a lockup latch. The scan ECO stage
+  (`5_5_scan_eco`) now moves that stage on the routed database; on R30a's
+  route it did so with 0 router violations.
 
-R19's open items at the top stand with their figures in
-[signoff/pending](signoff/pending): setup, electrical and clock rows, the
-cut-short route, LVS shorts, DRC markers, utilization, the spare distance and
-the mutants.
+What changed since R28 (record `r29_clock_taps_and_channels.rst`):
+- The top's clock tree is built below taps over compact groups of
+  registers and balanced by measured arrival. The registers' clock now
+  spreads 3.13 to 3.46 ns (5th to 95th percentile, slow) against 3.16 to
+  4.24 ns, and the hold buffers after the tree fell from 473 to 61.
+- The upper channel takes buffers, and gate groups of spares stand every
+  150 um along every channel and margin (spare distance 85.7 um).
+- The top's fill stays 1 um clear of its pins.
+
+Release 1.0 has not been made: no `make signoff` from a clean checkout has
+run at the top.
 
 The RTL changed after freeze only where reports called for it: the
 partition's latency assertions (runs.rst) and the four registered long wires
-above (record R21). The outline solved at freeze and its later forms are
-derived in the specification (Floorplan).
+(record R21). The outline solved at freeze and its later forms are derived
+in the specification (Floorplan).
 
 Measured against the targets of the requirements. Each figure names the run
 in [runs/runs.rst](runs/runs.rst) that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.030 ns at slow 1.08 V 125 C, hold +0.085 ns at fast (R26p); top setup -1.398 ns on 93 endpoints, shift recovery -0.254 ns, hold met in every mode and corner, routed with 1,559 router violations (sign-off and flat timing) | R26p, R18, R19 |
+| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.030 ns at slow 1.08 V 125 C, hold +0.085 ns at fast (R26p, R26r); top setup -0.678 ns on 10 endpoints in func and bist, shift met, hold met in every mode and corner, routed with 0 router violations, before the flow's ECO (sign-off) | R26p, R26r, R30a |
 | throughput | 1 bin per collector per cycle | 1.0000 (`FIGURE bins_per_cycle`, workload run) | R09 sign-off bench |
 | latency, sample to row write | at most 18 cycles | 13 cycles at `TAPS` = 8, held by an RTL assertion in every run | R09 sign-off bench |
 | design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 (R01); the partition now synthesizes to 12,656 with Booth multipliers | R01, R13 |
 | partition utilization | 53% | 61.4% of the free core, routed | R09d |
-| top utilization | 52% | 51.1% of the free core, routed at W = 3748.80 um (`check-layout`); 52.2% in R14 | R18, R19 |
-| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,453,664 um2 (R19), 7,417,398 um2 from R26's floorplan; partition 1,030,753 um2 | R19, R26 |
+| top utilization | 52% | 49.7% of the free core with the upper channel open to cells (`check-layout`); 52.2% with it closed at global route (R29); the narrower outline of R31 overflowed | R30a, R29, R31 |
+| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,417,398 um2; partition 1,030,753 um2 | R30a, R26p |
 | channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL); top 24 of 30 (80% against 85%) with R26's RTL, one proved equivalent and one set aside | R09, R26 |
-| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p); top 1.08% on VDD and 0.97% on VSS, fed at the ten TopMetal2 taps (R18) | R26p, R18 |
-| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p); top: antenna passes, with the partitions' inputs unchecked for want of antenna figures in their LEF; LVS finds 21 router shorts and no open; DRC: 16,484 markers, 16,384 of them the kit's off-grid SRAM pins in the partitions, which the top reads flat while the partition's own DRC fails, 39 density windows over the notch, 59 spacing markers at the route's shorts, 2 NWell spacing at the top's SRAM corners; global densities pass over the L outline | R26p, R19 |
-| decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um | R09d |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL); top 24 of 30 (80% against 85%), one proved equivalent and one set aside | R09, R30a |
+| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p); top 1.04% on VDD and 0.93% on VSS at 167.0 mW, fed at the ten TopMetal2 taps; both levels added and scaled to 1.25 times, 1.39% and 1.24% against 2% (`make check-ir`, estimate: typical-corner power) | R26p, R30a |
+| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p); top: LVS and antenna clean, the partitions read as black boxes; DRC: only the 39 density markers in the 800 um windows over the notch, which the kit's deck divides by the whole window (`tool:` rows; `make check-window-density` passes on the windows' parts inside the L) | R26p, R30a |
+| decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um (R09d); top 38,746 decap cells with no stretch of 1.92 um bare, 145 groups, 85.7 um (R30a) | R09d, R30a |
 | memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R18 |
 | scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R18 |
 | no control output unknown after reset | four-state simulation | passes (`make check-xreset`) | `3217f75` |
