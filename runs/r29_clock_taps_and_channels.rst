@@ -226,3 +226,9 @@ The remaining failures:
 utilization reads 49.7%. ``check-scan`` passes every chain on R30a's
 netlists. ``make check-ir`` with R30a's sign-off: 1.39% on VDD and 1.24% on
 VSS for both levels at 1.25 times typical-corner power, against 2%.
+
+The project's checks on R30a: ``check-flat`` with sign-off's extraction
+fails func and bist setup at -0.678 ns on 10 endpoints, sign-off's own
+figure, and passes shift setup (+7.189 ns) and hold in every mode
+(+0.083 ns); ``check-bist`` and ``check-offgrid`` (13,440 off-grid shapes,
+all inside the kit's SRAMs) pass.

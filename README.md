@@ -130,12 +130,13 @@ any did. The checks
 `check-flat` and the top's half of `check-bist`, `check-scan` and
 `check-layout` need the top's routed database. `check-flat` reads the flow's
 nominal SPEF, or with `FLAT_PARASITICS=signoff` sign-off's extraction of
-each corner from the last sign-off runs, as `make signoff` does. On R18 and R19,
-`check-scan`, `check-bist` and `check-offgrid` pass, and `check-flat` and
-`check-layout` fail with the figures in `signoff/pending`. `check-offgrid`
-stands in for sign-off's DRC on the kit's SRAMs inside a partition's GDS
-(the pending row `mocoa_tae:drc:rule/metal1_pin_Offgrid`), until the
-partition passes its own DRC and the top reads it as a black box.
+each corner from the last sign-off runs, as `make signoff` does. On R30a,
+`check-scan`, `check-bist`, `check-offgrid`, `check-ir` and
+`check-window-density` pass, and `check-flat` (setup -0.678 ns in func and
+bist, as sign-off) and `check-layout` (utilization 49.7%) fail with the
+figures in `signoff/pending`. Since the top's DRC reads the partitions as
+black boxes, `check-offgrid` also covers the kit's SRAMs inside them, which
+sign-off no longer opens.
 
 A trial's top can be judged by sign-off from its own folder with
 `signoff run signoff/mocoa_tae.toml -D top=FOLDER --out OUT`.
