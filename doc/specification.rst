@@ -656,6 +656,25 @@ The placeable gap would be 185.31 um with the synthesized cells of the
 registered long wires (479,395 um2). Within the outline it is 177.36 um, so
 the top's cells fill the placeable regions to 61.4% in place of 60%.
 
+Global placement keeps the top's cells out of the channels and margins. Once
+it is done, the channels and the west and south margins open to buffers, the
+clock tree and spares, while the notch, the rows above the two SRAMs and the
+margin above the column stay closed. Until run R29 the upper channel stayed
+closed as well, so the APB and test nets crossed its 1.66 mm with every
+buffer at the west mouth, where most of the top's routing violations were.
+Spares elsewhere stand in groups of a scan flop and five gates, on a grid of
+about 120 um. Along the channels and margins a group holds the five gates
+and their two tie cells, every 150 um, so that no clock, reset or scan chain
+runs along a channel, and every cell stays within 100 um of a group (85.7 um
+in run R30a).
+
+With the upper channel open, it and the margin above it count as free core,
+and the cells of run R30a fill 49.7% of 1,234,258 um2. Narrowing the outline
+to reach 52% (run R31, W = 3,686.40 um) took the gap beside the notch from
+177.36 to 155.28 um, and global routing then overflowed 147 gcells at the
+upper channel's east mouth and the notch's corner. The outline therefore
+stays at W = 3730.56 um, and the top's utilization stays open.
+
 Power
 -----
 
