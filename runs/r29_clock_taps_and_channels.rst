@@ -232,3 +232,43 @@ fails func and bist setup at -0.678 ns on 10 endpoints, sign-off's own
 figure, and passes shift setup (+7.189 ns) and hold in every mode
 (+0.083 ns); ``check-bist`` and ``check-offgrid`` (13,440 off-grid shapes,
 all inside the kit's SRAMs) pass.
+
+R30: the full flow
+------------------
+
+R30 ran the rest of the flow on its first route: the ECO on extracted
+parasitics (+0.065 ns setup after repair, 38 cells added and 6 resized), a
+second detailed route with no iteration limit (8,498 s with three rounds of
+diode repair, 0 violations, no antenna net), the scan ECO (1 first stage
+moved, 0 violations, 414 s) and the final stage with the fill kept clear of
+the pins (49 shapes). Its layout is ``img/r30_top_route.png``. Sign-off
+(``-D top=build/r30 -j 8``):
+
+========================  ===========================  ==============================
+check                     R30a                         R30
+========================  ===========================  ==============================
+crossings                 fail (scan chain)            pass
+setup, func (slow)        -0.678 ns, 10 endpoints      -0.266 ns, 2 endpoints
+hold                      +0.083 ns                    met
+slew, capacitance (slow)  16 and 16 pins               13 and 6 pins
+routing, LVS, clocks      pass                         pass
+IR drop, VDD and VSS      1.04%, 0.93%                 1.04%, 0.93%
+========================  ===========================  ==============================
+
+The worst path is the register block's read mux (``u_regs.read_address[5]``
+to ``u_regs.response_rdata[14]``), where single-strength ``nand3`` and
+``nand4`` gates drive routed nets for 1.1 to 1.5 ns each and the capture
+clock is 0.35 ns ahead of the launch. The second route lost 0.33 ns of the
+ECO's repair. The slew and capacitance pins are long nets between the
+west-edge pins and the logic (``u_regs.snap_bins1[15]/Q`` 1,064 fF on
+``scan_out[0]``, ``u_bridge.prdata[9]/Q`` 700.7 fF), which the ECO's
+``repair_design`` left unbuffered; why it did was not found in this run. A
+further ECO on the routed database for both classes is the next work. The
+flow's own ECO (``eco.tcl``) reroutes every net, because an earlier
+incremental attempt left wires that the router could not read.
+
+The project's checks on R30: ``check-flat`` gives sign-off's -0.266 ns in
+func and bist and passes shift (+7.454 ns) and hold (+0.081 ns);
+``check-scan`` passes every chain, chain 7 now with the moved first stage;
+``check-bist``, ``check-offgrid`` and ``check-window-density`` pass;
+``check-layout`` fails only on utilization (49.9%).
