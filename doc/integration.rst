@@ -250,27 +250,28 @@ Open items
 
 Every row of the sign-off's pending list, with what stands in for it today,
 and the open items of integration itself. The partition has no open row. The
-top's figures are from R30a, its first route with no iteration limit, which
-stops before the flow's ECO.
+top's figures are from R30, its first build through the whole flow with no
+iteration limit on the router, and its DRC figures from R30a, the same first
+route finished without the ECO.
 
 =======================================  ===========================================  ================================
 item                                     state                                        stand-in
 =======================================  ===========================================  ================================
-``mocoa_tae:slack:*``                    setup -0.678 ns on 10 endpoints in func      none
-                                         and bist, without the ECO's repair
-``top_flat``                             ``check-flat`` on R30a, see below            none
-``mocoa_tae:electrical:*``               slew and capacitance on 16 pins at slow,     none
-                                         on nets to the west-edge pins
+``mocoa_tae:slack:*``                    setup -0.266 ns on 2 endpoints in func       none
+                                         and bist, the register block's read mux
+``top_flat``                             ``check-flat`` gives the same -0.266 ns      none
+``mocoa_tae:electrical:*``               slew on 13 pins and capacitance on 6 at      none
+                                         slow, on nets to the west-edge pins
 ``mocoa_tae:drc:rule/*Fil.h``,           ``tool:`` rows, 39 markers in the windows    ``make check-window-density``
 ``mocoa_tae:drc:rule/AFil.g2``           over the notch
-``top_layout``                           utilization 49.7% against 52%                none
+``top_layout``                           utilization 49.9% against 52%                none
 ``mocoa_tae:mutants:all``                24 of 30 caught against 26                   none
 ``mocoa_tae:record``                     no run of the top recorded                   none
-density windows wholly in the notch      4 windows, judged only in the chip          none
+density windows wholly in the notch      4 windows, judged only in the chip           none
 keep-out for the analog ring             not defined                                  none
 =======================================  ===========================================  ================================
 
 The crossings check failed on R30a, where a scan chain ran from a
 synchronizer's first stage into a lockup latch. The flow's scan ECO stage now
-moves such a stage on the routed database. The DRC reads each partition as a
+moves such a stage on the routed database, and R30 passes it. The DRC reads each partition as a
 black box, since the partition's own DRC and LVS pass on the same GDS.
