@@ -251,8 +251,8 @@ Open items
 Every row of the sign-off's pending list, with what stands in for it today,
 and the open items of integration itself. The partition has no open row. The
 top's figures are from R30, its first build through the whole flow with no
-iteration limit on the router, and its DRC figures from R30a, the same first
-route finished without the ECO.
+iteration limit on the router. Its sign-off gives ``SIGNOFF OPEN``: every
+check that misses does so under one of these rows.
 
 =======================================  ===========================================  ================================
 item                                     state                                        stand-in

@@ -242,18 +242,28 @@ second detailed route with no iteration limit (8,498 s with three rounds of
 diode repair, 0 violations, no antenna net), the scan ECO (1 first stage
 moved, 0 violations, 414 s) and the final stage with the fill kept clear of
 the pins (49 shapes). Its layout is ``img/r30_top_route.png``. Sign-off
-(``-D top=build/r30 -j 8``):
+(``-D top=build/r30 -j 8``, 2,643 s):
 
 ========================  ===========================  ==============================
 check                     R30a                         R30
 ========================  ===========================  ==============================
 crossings                 fail (scan chain)            pass
 setup, func (slow)        -0.678 ns, 10 endpoints      -0.266 ns, 2 endpoints
-hold                      +0.083 ns                    met
+hold                      +0.083 ns                    +0.081 ns
 slew, capacitance (slow)  16 and 16 pins               13 and 6 pins
 routing, LVS, clocks      pass                         pass
+DRC markers               40, then 39                  39 (density over the notch)
 IR drop, VDD and VSS      1.04%, 0.93%                 1.04%, 0.93%
 ========================  ===========================  ==============================
+
+::
+
+   SIGNOFF OPEN mocoa_tae (not signed off): 26 passed; open: mutants, drc,
+   slack, electrical, record; not applicable: frozen, rebuilt, faults
+
+Every check that still misses does so under its pending row. ``make
+check-ir`` on R30's and R26p's sign-off runs: 1.39% on VDD and 1.24% on VSS
+at 1.25 times typical-corner power, against 2%.
 
 The worst path is the register block's read mux (``u_regs.read_address[5]``
 to ``u_regs.response_rdata[14]``), where single-strength ``nand3`` and
@@ -272,3 +282,9 @@ func and bist and passes shift (+7.454 ns) and hold (+0.081 ns);
 ``check-scan`` passes every chain, chain 7 now with the moved first stage;
 ``check-bist``, ``check-offgrid`` and ``check-window-density`` pass;
 ``check-layout`` fails only on utilization (49.9%).
+
+CI at ``f56438b``, from an empty build folder and an empty ``HOME``::
+
+   ci: 5 passed, 0 failed
+
+in 755 s.

@@ -50,7 +50,7 @@ R30    90bd4c3   mocoa_tae        global route  -0.745     -1.647     +0.084    
 R31    (c)       mocoa_tae        global route  -          -          -          147       -    -
 R26r   f640c96   tae_collector    routed        +0.030     0.000      +0.085     -         0    0.239
 R30a   90bd4c3   mocoa_tae        routed (d)    -0.678     -2.661     +0.083     5         40   0.614
-R30    fc1fb2c   mocoa_tae        routed (d)    -0.266     -0.410     +0.081     5         -    -
+R30    fc1fb2c   mocoa_tae        routed (d)    -0.266     -0.410     +0.081     5         39   0.615
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -152,6 +152,6 @@ second route, so that sign-off could start early. Its row is sign-off's. Of
 its 40 DRC markers, one was a fill shape beside a pin, which the top's
 final stage now removes; the other 39 are density windows over the notch.
 R30 is the full flow on the same route, with the ECO, the second route and
-the scan ECO; its final stage is that of ``fc7e008``. Its DRC count and area
-are left out until its sign-off's DRC has finished.
+the scan ECO; its final stage is that of ``fc7e008``. Its 39 DRC markers are
+the density windows over the notch.
 

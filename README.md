@@ -38,10 +38,11 @@ whole flow with no iteration limit on the router, on the outline of R26
 sign-off passes routing (0 router violations), LVS, antenna, crossings,
 equivalence, the power grid, IR drop, clocks (port skew and clock-pin slew),
 hold in every mode and corner, gate-level simulation, the bench and
-coverage. DRC reads the partitions as black boxes, and on R30a (the same
-first route, finished without the ECO) it left only the 39 density markers
-in the windows over the notch (`tool:` rows, with `make check-window-density`
-standing in, which passes on R30). Open:
+coverage, and gives `SIGNOFF OPEN mocoa_tae (not signed off): 26 passed;
+open: mutants, drc, slack, electrical, record`. DRC reads the partitions as
+black boxes and leaves only the 39 density markers in the windows over the
+notch (`tool:` rows, with `make check-window-density` standing in, which
+passes). Open:
 - Setup -0.266 ns on 2 endpoints (`u_regs.read_address[5]` to
   `u_regs.response_rdata[14]`, the register block's read mux), in func and
   bist. `check-flat` gives the same figure.
@@ -84,12 +85,12 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 | design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 (R01); the partition now synthesizes to 12,656 with Booth multipliers | R01, R13 |
 | partition utilization | 53% | 61.4% of the free core, routed | R09d |
 | top utilization | 52% | 49.9% of the free core with the upper channel open to cells (`check-layout`); 52.2% with it closed at global route (R29); the narrower outline of R31 overflowed | R30, R29, R31 |
-| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,417,398 um2; partition 1,030,753 um2 | R30a, R26p |
+| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,417,398 um2; partition 1,030,753 um2 | R30, R26p |
 | channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL); top 24 of 30 (80% against 85%), one proved equivalent and one set aside | R09, R30a |
-| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p); top 1.04% on VDD and 0.93% on VSS at 167.0 mW, fed at the ten TopMetal2 taps; both levels added and scaled to 1.25 times, 1.39% and 1.24% against 2% (`make check-ir`, estimate: typical-corner power) | R26p, R30a |
-| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p); top: LVS and antenna clean, the partitions read as black boxes; DRC: only the 39 density markers in the 800 um windows over the notch, which the kit's deck divides by the whole window (`tool:` rows; `make check-window-density` passes on the windows' parts inside the L) | R26p, R30a |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL); top 24 of 30 (80% against 85%), one proved equivalent and one set aside | R09, R30 |
+| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p); top 1.04% on VDD and 0.93% on VSS at 167.0 mW, fed at the ten TopMetal2 taps; both levels added and scaled to 1.25 times, 1.39% and 1.24% against 2% (`make check-ir`, estimate: typical-corner power) | R26p, R30 |
+| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p); top: LVS and antenna clean, the partitions read as black boxes; DRC: only the 39 density markers in the 800 um windows over the notch, which the kit's deck divides by the whole window (`tool:` rows; `make check-window-density` passes on the windows' parts inside the L) | R26p, R30 |
 | decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um (R09d); top decap in every stretch, 145 groups, 85.7 um | R09d, R30 |
 | memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R30 |
 | scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R30 |
@@ -130,7 +131,7 @@ each corner from the last sign-off runs, as `make signoff` does. On R30,
 `check-scan`, `check-bist`, `check-offgrid` and `check-window-density` pass,
 and `check-flat` (setup -0.266 ns in func and bist, as sign-off) and
 `check-layout` (utilization 49.9%) fail with the figures in
-`signoff/pending`. `check-ir` passed on R30a's sign-off. Since the top's DRC reads the partitions as
+`signoff/pending`. `check-ir` passes on R30's and R26p's sign-off runs. Since the top's DRC reads the partitions as
 black boxes, `check-offgrid` also covers the kit's SRAMs inside them, which
 sign-off no longer opens.
 
