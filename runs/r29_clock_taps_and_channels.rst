@@ -271,8 +271,11 @@ to ``u_regs.response_rdata[14]``), where single-strength ``nand3`` and
 clock is 0.35 ns ahead of the launch. The second route lost 0.33 ns of the
 ECO's repair. The slew and capacitance pins are long nets between the
 west-edge pins and the logic (``u_regs.snap_bins1[15]/Q`` 1,064 fF on
-``scan_out[0]``, ``u_bridge.prdata[9]/Q`` 700.7 fF), which the ECO's
-``repair_design`` left unbuffered; why it did was not found in this run. A
+``scan_out[0]``, ``u_bridge.prdata[9]/Q`` 700.7 fF), which stayed over the limits after the ECO. On the first route's extraction
+the ECO's ``repair_design`` found 17 slew and 31 capacitance violations and
+put 35 buffers on 46 nets. The nets that it made are timed on placement
+estimates until the second route, so a likely cause is that the routed wires
+came out longer than those estimates; this was not checked net by net. A
 further ECO on the routed database for both classes is the next work. The
 flow's own ECO (``eco.tcl``) reroutes every net, because an earlier
 incremental attempt left wires that the router could not read.
