@@ -40,8 +40,9 @@ ci-floorplan: $(TOP_DIR)/3_4_detail_place.odb $(COLLECTOR_PLACED)
 
 # SIGN-OFF
 # Both levels to GDS, then the sign-off command at each level and the
-# project's own checks. Every step runs even when one before it fails, and
-# the target fails if any did.
+# project's own checks. The partition's sign-off runs beside the top's flow,
+# which reads only its views. Every step runs even when one before it fails,
+# and the target fails if any did.
 SIGNOFF_DIR = build/signoff
 # At -j 3 or more, sign-off runs the kit's extra DRC rules on the top in six
 # parts, four at a time; at -j 1 or 2 it runs them as one deck, which had not
@@ -51,21 +52,20 @@ SIGNOFF_DIR = build/signoff
 # Without swap, run the top's DRC alone afterwards: make signoff-top-drc.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 4
-SIGNOFF_BUILDS = collector-handoff top-gds
 SIGNOFF_CHECKS = check-scan check-xreset check-bist check-flat check-layout check-offgrid check-ir check-window-density
 SIGNOFF_CHECK_VARS = FLAT_PARASITICS=signoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR); status=0; \
-	for build in $(SIGNOFF_BUILDS); do \
-		$(MAKE) --no-print-directory $$build > $(SIGNOFF_DIR)/$$build.log 2>&1 \
-		&& echo "PASS $$build" || { echo "FAIL $$build"; status=1; }; \
-	done; \
-	for level in tae_collector:$(SIGNOFF_JOBS) mocoa_tae:$(SIGNOFF_TOP_JOBS); do \
-		jobs=$${level#*:}; level=$${level%%:*}; \
-		signoff run signoff/$$level.toml -j $$jobs --out $(SIGNOFF_DIR)/$$level \
-			> $(SIGNOFF_DIR)/$$level.log 2>&1 || status=1; tail -1 $(SIGNOFF_DIR)/$$level.log; \
-	done; \
+	$(MAKE) --no-print-directory collector-handoff > $(SIGNOFF_DIR)/collector-handoff.log 2>&1 \
+	&& echo "PASS collector-handoff" || { echo "FAIL collector-handoff"; status=1; }; \
+	signoff run signoff/tae_collector.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/tae_collector \
+		> $(SIGNOFF_DIR)/tae_collector.log 2>&1 & collector=$$!; \
+	$(MAKE) --no-print-directory top-gds > $(SIGNOFF_DIR)/top-gds.log 2>&1 \
+	&& echo "PASS top-gds" || { echo "FAIL top-gds"; status=1; }; \
+	wait $$collector || status=1; tail -1 $(SIGNOFF_DIR)/tae_collector.log; \
+	signoff run signoff/mocoa_tae.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_DIR)/mocoa_tae \
+		> $(SIGNOFF_DIR)/mocoa_tae.log 2>&1 || status=1; tail -1 $(SIGNOFF_DIR)/mocoa_tae.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) > $(SIGNOFF_DIR)/$$check.log 2>&1 \
 		&& echo "PASS $$check" || { echo "FAIL $$check"; status=1; }; \

@@ -92,8 +92,15 @@ TOP_GRT = FLOW_REBUFFER_CHAINS=1 GRT_MACRO_EXTENSION=0 GRT_ADJUST_M2=0.4 GRT_ADJ
 	SLEW_MARGIN=20 CAP_MARGIN=20
 
 # ECO
-TOP_ECO = SETUP_MARGIN=0.05 HOLD_MARGIN=0.02 SLEW_MARGIN=10 CAP_MARGIN=10 GRT_MACRO_EXTENSION=0 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 \
-	GRT_ADJUST_UPPER=0.15
+# The ECO on the routed top (flow/scripts/top_eco.tcl) repairs on the
+# extraction of the first route and routes again only what it touched, in up
+# to ECO_ROUNDS rounds. Nets that it changes are judged on estimates until
+# they are routed, hence margins of 20% on slew and capacitance, and wire
+# resistance and capacitance per um scaled by ECO_WIRE_SCALE for the slew,
+# capacitance and setup repair. Decap within ECO_DECAP_REACH um of a new or
+# resized cell, and the nearest beyond, makes room for it.
+TOP_ECO = SETUP_MARGIN=0.05 HOLD_MARGIN=0.02 SLEW_MARGIN=20 CAP_MARGIN=20 GRT_MACRO_EXTENSION=0 GRT_ADJUST_M2=0.4 GRT_ADJUST_M3=0.2 \
+	GRT_ADJUST_UPPER=0.15 ECO_ROUNDS=2 ECO_DECAP_REACH=10 ECO_WIRE_SCALE=2.5 ANTENNA_ROUNDS=3
 
 # SCAN
 export TOP_CHAINS = 8
@@ -120,7 +127,7 @@ top-synth: $(TOP_DIR)/1_synth.odb
 # when the content of its script, its settings, the views or the database
 # before it changes.
 TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_scan_stitch 3_3_repair 3_4_detail_place \
-	4_1_cts 5_1_grt 5_2_drt 5_3_eco 5_4_drt 5_5_scan_eco 6_final
+	4_1_cts 5_1_grt 5_2_drt 5_3_eco 6_final
 2_1_floorplan_script = top_floorplan
 2_2_macros_script = top_macros
 2_3_pins_script = top_pins
@@ -133,9 +140,7 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 4_1_cts_script = top_cts
 5_1_grt_script = grt
 5_2_drt_script = top_drt
-5_3_eco_script = eco
-5_4_drt_script = top_drt
-5_5_scan_eco_script = top_scan_eco
+5_3_eco_script = top_eco
 6_final_script = top_final
 2_1_floorplan_before = 1_synth
 2_2_macros_before = 2_1_floorplan
@@ -150,23 +155,19 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 5_1_grt_before = 4_1_cts
 5_2_drt_before = 5_1_grt
 5_3_eco_before = 5_2_drt
-5_4_drt_before = 5_3_eco
-5_5_scan_eco_before = 5_4_drt
-# The scan ECO (top_scan_eco.tcl) moves a synchronizer's first stage off a
-# lockup latch on the routed database. TOP_FINAL_FROM=5_2_drt finishes the
-# first detailed route without the ECOs and the second route, and
-# TOP_DRT_END_ITER stops that route after so many iterations, for a quicker
-# sign-off of the routed top.
-TOP_FINAL_FROM ?= 5_5_scan_eco
+# The ECO stage also makes the scan ECO's moves (top_scan_eco.tcl), which
+# take a synchronizer's first stage off a lockup latch. TOP_FINAL_FROM=5_2_drt
+# finishes the first detailed route without the ECO, and TOP_DRT_END_ITER
+# stops that route after so many iterations, for a quicker sign-off of the
+# routed top.
+TOP_FINAL_FROM ?= 5_3_eco
 TOP_DRT_END_ITER ?=
-# The detailed routes and the ECO between them run at a thread count of their
-# own, so that a rebuild repeats the route that a trial made; the stages
-# before them run at THREADS.
+# The detailed route and the ECO run at a thread count of their own, so that
+# a rebuild repeats the route that a trial made; the stages before them run
+# at THREADS.
 TOP_ROUTE_THREADS ?= 8
 5_2_drt_threads = $(TOP_ROUTE_THREADS)
 5_3_eco_threads = $(TOP_ROUTE_THREADS)
-5_4_drt_threads = $(TOP_ROUTE_THREADS)
-5_5_scan_eco_threads = $(TOP_ROUTE_THREADS)
 6_final_before = $(TOP_FINAL_FROM)
 # The top fills Metal2 to Metal5 with the partition's smaller shapes
 # (collector.mk). Density counts over the L outline, without the notch: there
@@ -185,7 +186,7 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 5_2_drt_files = $(TOP_SCRIPTS)/decap.tcl $(TOP_SCRIPTS)/drt.tcl
 5_2_drt_env = $(if $(TOP_DRT_END_ITER),TOP_DRT_END_ITER=$(TOP_DRT_END_ITER))
 5_2_drt_settings = $(TOP_DRT_END_ITER)
-5_4_drt_files = $(TOP_SCRIPTS)/decap.tcl $(TOP_SCRIPTS)/drt.tcl
+5_3_eco_files = $(TOP_SCRIPTS)/top_scan_eco.tcl
 2_1_floorplan_settings = $(TM2_STRAP_SPACING) $(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_TRACK_USE) $(TOP_UTILIZATION_TARGET) $(TOP_SRAMS) \
 	$(TOP_KEEPOUT) $(TOP_GROWTH) $(TOP_PLACE_UTIL) $(TOP_DIE_AREA)
 2_2_macros_settings = $(TOP_CHANNEL) $(TOP_KEEPOUT) $(TOP_MOUTH)

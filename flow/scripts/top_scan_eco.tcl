@@ -9,12 +9,9 @@
 # clock and is not a first stage, over the registers M between them:
 #   X -> P -> M... -> S -> latch   becomes   X -> S -> M... -> P -> latch
 # by moving four scan inputs between the chain's nets (three where P is
-# next to S). Only those nets lose their wires, and the routed database is
-# routed again incrementally.
-source $::env(FLOW_LOAD)
-set_propagated_clock [all_clocks]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set block [ord::get_db_block]
+# next to S). top_eco.tcl sources this file and calls scan_eco_moves before
+# its repair, so that the nets whose pins change are routed again with the
+# ECO's own.
 
 proc first_stage {inst} {
     return [regexp {(^|\.)stage1(\$|$)} [$inst getName]]
@@ -64,65 +61,46 @@ proc clock_root {inst} {
     }
 }
 
-set moves {}
-foreach latch [$block getInsts] {
-    if {![string match scan_lockup*_* [$latch getName]] || [$latch findITerm GATE_N] eq "NULL"} continue
-    set stage [source_register [[$latch findITerm D] getNet]]
-    if {$stage eq "" || ![first_stage $stage]} continue
-    set clock [clock_root $stage]
-    set middle {}
-    set previous [source_register [[$stage findITerm SCD] getNet]]
-    while {$previous ne "" && [first_stage $previous] && [clock_root $previous] eq $clock} {
-        set middle [linsert $middle 0 $previous]
-        set previous [source_register [[$previous findITerm SCD] getNet]]
-    }
-    if {$previous eq "" || [first_stage $previous] || [clock_root $previous] ne $clock} {
-        error "scan eco: no register of $clock to trade places with [$stage getName] before [$latch getName]"
-    }
-    lappend moves [list $latch $stage $previous $middle]
-}
-
-if {[llength $moves]} {
-    global_route -start_incremental
-}
-set touched {}
-foreach move $moves {
-    lassign $move latch stage previous middle
-    set in_previous [[$previous findITerm SCD] getNet]
-    set in_stage [[$stage findITerm SCD] getNet]
-    set in_latch [[$latch findITerm D] getNet]
-    set moved [list [$stage findITerm SCD] $in_previous [$latch findITerm D] \
-        [[[lindex [concat $middle [list $stage]] 0] findITerm SCD] getNet]]
-    if {[llength $middle]} {
-        # S -> first M takes S's output, last M -> P takes the last M's.
-        lappend moved [[lindex $middle 0] findITerm SCD] $in_latch [$previous findITerm SCD] $in_stage
-    } else {
-        lappend moved [$previous findITerm SCD] $in_latch
-    }
-    foreach {iterm net} $moved {
-        lappend touched [$iterm getNet] $net
-        $iterm disconnect
-        $iterm connect $net
-    }
-    puts "scan eco: [$stage getName] now comes before [$previous getName], ahead of [$latch getName], [llength $middle] register(s) between"
-}
-puts "scan eco: [llength $moves] first stages moved off a lockup latch"
-
-if {[llength $moves]} {
-    foreach net [lsort -unique $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# Returns the number of first stages moved.
+proc scan_eco_moves {} {
+    set block [ord::get_db_block]
+    set moves {}
+    foreach latch [$block getInsts] {
+        if {![string match scan_lockup*_* [$latch getName]] || [$latch findITerm GATE_N] eq "NULL"} continue
+        set stage [source_register [[$latch findITerm D] getNet]]
+        if {$stage eq "" || ![first_stage $stage]} continue
+        set clock [clock_root $stage]
+        set middle {}
+        set previous [source_register [[$stage findITerm SCD] getNet]]
+        while {$previous ne "" && [first_stage $previous] && [clock_root $previous] eq $clock} {
+            set middle [linsert $middle 0 $previous]
+            set previous [source_register [[$previous findITerm SCD] getNet]]
         }
+        if {$previous eq "" || [first_stage $previous] || [clock_root $previous] ne $clock} {
+            error "scan eco: no register of $clock to trade places with [$stage getName] before [$latch getName]"
+        }
+        lappend moves [list $latch $stage $previous $middle]
     }
-    global_route -end_incremental
-    detailed_route -output_drc $::env(FLOW_REPORT).drc -verbose 1
-    set report [open $::env(FLOW_REPORT) w]
-    puts $report "first stages moved off a lockup latch: [llength $moves]"
-    puts $report "router violations [exec sh -c "grep -c '^violation' $::env(FLOW_REPORT).drc || true"]"
-    close $report
-} else {
-    set report [open $::env(FLOW_REPORT) w]
-    puts $report "first stages moved off a lockup latch: 0"
-    close $report
+
+    foreach move $moves {
+        lassign $move latch stage previous middle
+        set in_previous [[$previous findITerm SCD] getNet]
+        set in_stage [[$stage findITerm SCD] getNet]
+        set in_latch [[$latch findITerm D] getNet]
+        set moved [list [$stage findITerm SCD] $in_previous [$latch findITerm D] \
+            [[[lindex [concat $middle [list $stage]] 0] findITerm SCD] getNet]]
+        if {[llength $middle]} {
+            # S -> first M takes S's output, last M -> P takes the last M's.
+            lappend moved [[lindex $middle 0] findITerm SCD] $in_latch [$previous findITerm SCD] $in_stage
+        } else {
+            lappend moved [$previous findITerm SCD] $in_latch
+        }
+        foreach {iterm net} $moved {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        puts "scan eco: [$stage getName] now comes before [$previous getName], ahead of [$latch getName], [llength $middle] register(s) between"
+    }
+    puts "scan eco: [llength $moves] first stages moved off a lockup latch"
+    return [llength $moves]
 }
-write_db $::env(FLOW_OUT)
