@@ -135,26 +135,29 @@ All three clocks enter on the west edge, each through a single pin: ``clk``
 on Metal3 at y 662.76 um, ``tck`` on Metal5 at y 671.58 um and ``pclk`` on
 Metal3 at y 1309.14 um (R19). The SDC assumes a ``sg13g2_buf_4`` driving
 each clock. The block's trees are built inside, so the chip sees each clock
-pin as a sink with the insertion delay below, taken as the mean arrival at
-the port registers in the top's sign-off.
+pin as a sink with the insertion delay below: the mean propagated arrival at
+the clock pins of the clock's registers, read on R32's routed top with
+sign-off's extraction of each corner in the func mode, and on R26p's routed
+partition with its own sign-off's extraction.
 
-=========================  ======  =======  ======  ===========================
-clock pin                  slow    typical  fast    run
-=========================  ======  =======  ======  ===========================
-``clk``                    2.452   1.683    1.228   R19 top sign-off
-``pclk``                   1.495   1.002    0.718   R19 top sign-off
-``tck``                    0.947   0.615    0.425   R19 top sign-off
-partition ``clk`` pin      1.704   1.092    0.750   R19 partition sign-off
-=========================  ======  =======  ======  ===========================
+=========================  ======  =======  ======  ==================  ==========
+clock pin                  slow    typical  fast    slow, min to max    run
+=========================  ======  =======  ======  ==================  ==========
+``clk`` (3,949 registers)  3.039   1.944    1.334   2.818 to 3.246      R32
+``pclk`` (244)             1.876   1.186    0.797   1.742 to 1.895      R32
+``tck`` (92, rising edge)  1.071   0.684    0.465   1.060 to 1.083      R32
+partition ``clk`` pin      1.771   1.129    0.769   1.583 to 1.873      R26p
+=========================  ======  =======  ======  ==================  ==========
 
-Figures are in ns and come from R19's tree. Since R29 the top builds its
-tree below taps over compact groups of registers, balanced by measured
-arrival (specification, Clock trees), and ``clk`` reaches the top's
-registers between 3.13 and 3.46 ns at the slow corner (5th to 95th
-percentile, R29's global route). The table has not been measured again on
-that tree. R30a's sign-off passes port skew and clock-pin slew in every
-mode. The top's timing views carry these latencies in their arcs and are
-written without the clock ports' driving cell.
+Figures are in ns. The one register of ``tck`` on the falling edge is left
+out. The top's tree reaches the four partitions' ``clk`` pins at 2.118
+(``u_col0``), 1.094 (``u_col1``), 1.098 (``u_col2``) and 1.664 ns
+(``u_col3``) at slow, and their registers a partition's latency later; the
+port budgets and the partitions' timing views carry that difference, and
+sign-off's hold and port-skew checks pass on it. The top builds its tree
+below taps over compact groups of registers, balanced by measured arrival
+(specification, Clock trees). The top's timing views carry these latencies
+in their arcs and are written without the clock ports' driving cell.
 
 Port budgets
 ------------
@@ -250,28 +253,29 @@ Open items
 
 Every row of the sign-off's pending list, with what stands in for it today,
 and the open items of integration itself. The partition has no open row. The
-top's figures are from R30, its first build through the whole flow with no
-iteration limit on the router. Its sign-off gives ``SIGNOFF OPEN``: every
-check that misses does so under one of these rows.
+top's figures are from R32, its build with the incremental ECO on R30's first
+route. Its sign-off gives ``SIGNOFF OPEN``: every check that misses does so
+under one of these rows.
 
 =======================================  ===========================================  ================================
 item                                     state                                        stand-in
 =======================================  ===========================================  ================================
-``mocoa_tae:slack:*``                    setup -0.266 ns on 2 endpoints in func       none
-                                         and bist, the register block's read mux
-``top_flat``                             ``check-flat`` gives the same -0.266 ns      none
-``mocoa_tae:electrical:*``               slew on 13 pins and capacitance on 6 at      none
-                                         slow, on nets to the west-edge pins
-``mocoa_tae:drc:rule/*Fil.h``,           ``tool:`` rows, 39 markers in the windows    ``make check-window-density``
+``mocoa_tae:slack:*``                    setup -0.170 ns on 1 endpoint in func        none
+                                         and bist, ``u_combiner.scaled_value[41]``
+``top_flat``                             ``check-flat`` gives the same -0.170 ns      none
+``mocoa_tae:drc:rule/*Fil.h``,           ``tool:`` rows, markers only in the windows  ``make check-window-density``
 ``mocoa_tae:drc:rule/AFil.g2``           over the notch
-``top_layout``                           utilization 49.9% against 52%                none
+``top_layout``                           utilization 50.2% against 52%                none
 ``mocoa_tae:mutants:all``                24 of 30 caught against 26                   none
 ``mocoa_tae:record``                     no run of the top recorded                   none
 density windows wholly in the notch      4 windows, judged only in the chip           none
 keep-out for the analog ring             not defined                                  none
 =======================================  ===========================================  ================================
 
+Slew and capacitance pass at the top since R32 (R30: 13 and 6 pins over the
+limits on nets to the west-edge pins).
+
 The crossings check failed on R30a, where a scan chain ran from a
-synchronizer's first stage into a lockup latch. The flow's scan ECO stage now
-moves such a stage on the routed database, and R30 passes it. The DRC reads each partition as a
+synchronizer's first stage into a lockup latch. The top's ECO stage now
+moves such a stage on the routed database, and R30 and R32 pass it. The DRC reads each partition as a
 black box, since the partition's own DRC and LVS pass on the same GDS.

@@ -186,7 +186,7 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 5_2_drt_files = $(TOP_SCRIPTS)/decap.tcl $(TOP_SCRIPTS)/drt.tcl
 5_2_drt_env = $(if $(TOP_DRT_END_ITER),TOP_DRT_END_ITER=$(TOP_DRT_END_ITER))
 5_2_drt_settings = $(TOP_DRT_END_ITER)
-5_3_eco_files = $(TOP_SCRIPTS)/top_scan_eco.tcl
+5_3_eco_files = $(TOP_SCRIPTS)/top_scan_eco.tcl $(TOP_SCRIPTS)/top_extract.tcl
 2_1_floorplan_settings = $(TM2_STRAP_SPACING) $(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_TRACK_USE) $(TOP_UTILIZATION_TARGET) $(TOP_SRAMS) \
 	$(TOP_KEEPOUT) $(TOP_GROWTH) $(TOP_PLACE_UTIL) $(TOP_DIE_AREA)
 2_2_macros_settings = $(TOP_CHANNEL) $(TOP_KEEPOUT) $(TOP_MOUTH)

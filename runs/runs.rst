@@ -51,6 +51,7 @@ R31    (c)       mocoa_tae        global route  -          -          -         
 R26r   f640c96   tae_collector    routed        +0.030     0.000      +0.085     -         0    0.239
 R30a   90bd4c3   mocoa_tae        routed (d)    -0.678     -2.661     +0.083     5         40   0.614
 R30    fc1fb2c   mocoa_tae        routed (d)    -0.266     -0.410     +0.081     5         39   0.615
+R32    75b8ebd   mocoa_tae        routed (e)    -0.170     -0.170     +0.084     5         39   0.620
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -61,7 +62,7 @@ Records: ``r01_taps.rst`` (filter size against the cell budget),
 ``r14_top_first_route.rst``, ``r15_top_signoff_and_trials.rst``,
 ``r18_rebuild_and_top_signoff.rst``, ``r19_fill_and_top_drc.rst``,
 ``r20_top_grt_trials.rst``, ``r21_pins_outline_and_long_wires.rst``,
-``r29_clock_taps_and_channels.rst``.
+``r29_clock_taps_and_channels.rst``, ``r32_incremental_eco.rst``.
 
 RTL freeze is declared on the RTL of commit ``49c54e3``, which R09 and R10
 were built from. A later RTL change needs a reason from a report, a review or
@@ -154,4 +155,10 @@ final stage now removes; the other 39 are density windows over the notch.
 R30 is the full flow on the same route, with the ECO, the second route and
 the scan ECO; its final stage is that of ``fc7e008``. Its 39 DRC markers are
 the density windows over the notch.
+
+(e) R32 (record ``r32_incremental_eco.rst``) is R30's first route with the
+top's new ECO stage, which repairs in two rounds on extracted parasitics and
+routes again only the nets that it touched: no slew or capacitance pin over
+its limit (R30: 13 and 6). Its row is sign-off's; its 39 DRC markers are
+the density windows over the notch. Overflow is the first route's.
 

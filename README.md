@@ -13,7 +13,7 @@ IEEE 1149.1 TAP runs memory BIST on all 18 SRAMs.
 
 ![routed partition, run R09d](runs/img/r09_collector_route.png)
 
-![routed top with the four partitions, run R30 (detailed route to zero violations, fill not shown)](runs/img/r30_top_route.png)
+![routed top with the four partitions, run R32 (fill not shown)](runs/img/r32_top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -31,43 +31,41 @@ R26r rebuilt it from a clean checkout of `f640c96` at `make`'s default of 4
 threads, and sign-off again gave `SIGNOFF PASS` with the same figures and
 byte-identical timing views and LEF.
 
-The top `mocoa_tae` is not signed off. R30 is its first build through the
-whole flow with no iteration limit on the router, on the outline of R26
+The top `mocoa_tae` is not signed off. R32 is its build with the
+incremental ECO on R30's first detailed route, on the outline of R26
 (3730.56 x 1988.28 um) and the signed-off partition's views (record
-`r29_clock_taps_and_channels.rst`, commits `90bd4c3` to `fc7e008`). Its
-sign-off passes routing (0 router violations), LVS, antenna, crossings,
-equivalence, the power grid, IR drop, clocks (port skew and clock-pin slew),
-hold in every mode and corner, gate-level simulation, the bench and
-coverage, and gives `SIGNOFF OPEN mocoa_tae (not signed off): 26 passed;
-open: mutants, drc, slack, electrical, record`. DRC reads the partitions as
-black boxes and leaves only the 39 density markers in the windows over the
-notch (`tool:` rows, with `make check-window-density` standing in, which
-passes). Open:
-- Setup -0.266 ns on 2 endpoints (`u_regs.read_address[5]` to
-  `u_regs.response_rdata[14]`, the register block's read mux), in func and
-  bist. `check-flat` gives the same figure.
-- Slew on 13 pins and capacitance on 6 at slow, all on long nets between the
-  west-edge pins and the logic (worst `u_regs.snap_bins1[15]/Q` 1,064 fF
-  against 600 fF, on `scan_out[0]`).
+`r32_incremental_eco.rst`, commit `75b8ebd`). Its sign-off passes routing
+(0 router violations), LVS, antenna, crossings, equivalence, the power grid,
+IR drop, clocks (port skew and clock-pin slew), slew and capacitance, hold
+in every mode and corner, gate-level simulation, the bench and coverage, and
+gives `SIGNOFF FAIL mocoa_tae (not signed off): 26 passed; failed:
+electrical; open: mutants, drc, slack, record`. Electrical failed only
+because its pending row still stood with nothing failing under it; the row
+is removed, and `signoff run --only electrical` on R32 then passes (28 of
+28 items). Open:
+- Setup -0.170 ns on 1 endpoint (`u_combiner.high_cross[33]` to
+  `u_combiner.scaled_value[41]`, whose last gate, a single-strength `nand3`,
+  drives a 138 fF routed net), in func and bist. `check-flat` gives the same
+  figure.
 - Mutants 24 of 30 (80% against 85%), with four attempts recorded in
   [signoff/pending](signoff/pending).
-- Utilization 49.9% against 52%: the upper channel now takes buffers and
-  spares, so it counts as free core. Narrowing the outline to 52.5% (R31)
-  overflowed 147 gcells at global route.
+- Utilization 50.2% against 52%: the upper channel takes buffers and spares,
+  so it counts as free core. Narrowing the outline to 52.5% (R31) overflowed
+  147 gcells at global route.
+- DRC: the density markers in the windows over the notch (`tool:` rows, with
+  `make check-window-density` standing in, which passes).
 
-What changed since R28 (record `r29_clock_taps_and_channels.rst`):
-- The top's clock tree is built below taps over compact groups of
-  registers and balanced by measured arrival. The registers' clock now
-  spreads 3.13 to 3.46 ns (5th to 95th percentile, slow) against 3.16 to
-  4.24 ns, and the hold buffers after the tree fell from 473 to 61.
-- The upper channel takes buffers, and gate groups of spares stand every
-  150 um along every channel and margin (spare distance 85.7 um).
-- The top's fill stays 1 um clear of its pins.
-- A scan ECO stage on the routed database moves a synchronizer's first stage
-  off a lockup latch, which R30a's crossings check had failed on.
+What changed since R30 (record `r32_incremental_eco.rst`):
+- The top's ECO routes again only the nets that it touched, in up to two
+  rounds on the first route, with the scan ECO's moves in the same stage. It
+  took the slew and capacitance pins from 13 and 6 (R30) to none, and setup
+  from -0.266 to -0.170 ns, in 4,921 s against 9,118 s for R30's ECO, second
+  route and scan ECO.
+- `make signoff` runs the partition's sign-off beside the top's flow.
 
 Release 1.0 has not been made: no `make signoff` from a clean checkout has
-run at the top.
+run at the top. With the incremental ECO the whole build takes about five
+hours (partition 1.5 h, top 2.5 h, sign-offs 1 h).
 
 The RTL changed after freeze only where reports called for it: the
 partition's latency assertions (runs.rst) and the four registered long wires
@@ -79,21 +77,21 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.030 ns at slow 1.08 V 125 C, hold +0.085 ns at fast (R26p, R26r); top setup -0.266 ns on 2 endpoints in func and bist, shift met, hold met in every mode and corner, routed with 0 router violations (sign-off and flat timing) | R26p, R26r, R30 |
+| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.030 ns at slow 1.08 V 125 C, hold +0.085 ns at fast (R26p, R26r); top setup -0.170 ns on 1 endpoint in func and bist, shift met, hold met in every mode and corner, routed with 0 router violations (sign-off and flat timing) | R26p, R26r, R32 |
 | throughput | 1 bin per collector per cycle | 1.0000 (`FIGURE bins_per_cycle`, workload run) | R09 sign-off bench |
 | latency, sample to row write | at most 18 cycles | 13 cycles at `TAPS` = 8, held by an RTL assertion in every run | R09 sign-off bench |
 | design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 (R01); the partition now synthesizes to 12,656 with Booth multipliers | R01, R13 |
 | partition utilization | 53% | 61.4% of the free core, routed | R09d |
-| top utilization | 52% | 49.9% of the free core with the upper channel open to cells (`check-layout`); 52.2% with it closed at global route (R29); the narrower outline of R31 overflowed | R30, R29, R31 |
-| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,417,398 um2; partition 1,030,753 um2 | R30, R26p |
+| top utilization | 52% | 50.2% of the free core with the upper channel open to cells (`check-layout`); 52.2% with it closed at global route (R29); the narrower outline of R31 overflowed | R32, R29, R31 |
+| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,417,398 um2; partition 1,030,753 um2 | R32, R26p |
 | channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL); top 24 of 30 (80% against 85%), one proved equivalent and one set aside | R09, R30 |
-| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p); top 1.04% on VDD and 0.93% on VSS at 167.0 mW, fed at the ten TopMetal2 taps; both levels added and scaled to 1.25 times, 1.39% and 1.24% against 2% (`make check-ir`, estimate: typical-corner power) | R26p, R30 |
-| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p); top: LVS and antenna clean, the partitions read as black boxes; DRC: only the 39 density markers in the 800 um windows over the notch, which the kit's deck divides by the whole window (`tool:` rows; `make check-window-density` passes on the windows' parts inside the L) | R26p, R30 |
-| decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um (R09d); top decap in every stretch, 145 groups, 85.7 um | R09d, R30 |
-| memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R30 |
-| scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R30 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL); top 24 of 30 (80% against 85%), one proved equivalent and one set aside | R09, R32 |
+| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p); top 1.04% on VDD and 0.93% on VSS at 167.0 mW, fed at the ten TopMetal2 taps; both levels added and scaled to 1.25 times, 1.39% and 1.24% against 2% (`make check-ir`, estimate: typical-corner power) | R26p, R32 |
+| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p); top: LVS and antenna clean, the partitions read as black boxes; DRC: only the 39 density markers in the 800 um windows over the notch, which the kit's deck divides by the whole window (`tool:` rows; `make check-window-density` passes on the windows' parts inside the L) | R26p, R32 |
+| decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um (R09d); top decap in every stretch, 145 groups, 85.7 um | R09d, R32 |
+| memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R32 |
+| scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R32 |
 | no control output unknown after reset | four-state simulation | passes (`make check-xreset`) | `3217f75` |
 
 ## Tools
@@ -127,11 +125,10 @@ any did. The checks
 `check-flat` and the top's half of `check-bist`, `check-scan` and
 `check-layout` need the top's routed database. `check-flat` reads the flow's
 nominal SPEF, or with `FLAT_PARASITICS=signoff` sign-off's extraction of
-each corner from the last sign-off runs, as `make signoff` does. On R30,
+each corner from the last sign-off runs, as `make signoff` does. On R32,
 `check-scan`, `check-bist`, `check-offgrid` and `check-window-density` pass,
-and `check-flat` (setup -0.266 ns in func and bist, as sign-off) and
-`check-layout` (utilization 49.9%) fail with the figures in
-`signoff/pending`. `check-ir` passes on R30's and R26p's sign-off runs. Since the top's DRC reads the partitions as
+and `check-flat` (setup -0.170 ns in func and bist, as sign-off) and `check-layout` (utilization 50.2%) fail
+with the figures in `signoff/pending`. `check-ir` passes on R32's and R26p's sign-off runs. Since the top's DRC reads the partitions as
 black boxes, `check-offgrid` also covers the kit's SRAMs inside them, which
 sign-off no longer opens.
 
