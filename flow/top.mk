@@ -127,7 +127,7 @@ top-synth: $(TOP_DIR)/1_synth.odb
 # when the content of its script, its settings, the views or the database
 # before it changes.
 TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_scan_stitch 3_3_repair 3_4_detail_place \
-	4_1_cts 5_1_grt 5_2_drt 5_3_eco 6_final
+	4_1_cts 5_1_grt 5_2_drt 5_3_eco 5_4_eco 6_final
 2_1_floorplan_script = top_floorplan
 2_2_macros_script = top_macros
 2_3_pins_script = top_pins
@@ -141,6 +141,7 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 5_1_grt_script = grt
 5_2_drt_script = top_drt
 5_3_eco_script = top_eco
+5_4_eco_script = top_eco_last
 6_final_script = top_final
 2_1_floorplan_before = 1_synth
 2_2_macros_before = 2_1_floorplan
@@ -155,12 +156,18 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 5_1_grt_before = 4_1_cts
 5_2_drt_before = 5_1_grt
 5_3_eco_before = 5_2_drt
+5_4_eco_before = 5_3_eco
 # The ECO stage also makes the scan ECO's moves (top_scan_eco.tcl), which
-# take a synchronizer's first stage off a lockup latch. TOP_FINAL_FROM=5_2_drt
+# take a synchronizer's first stage off a lockup latch. A last round of the
+# same ECO (5_4_eco) repairs what the route of the second round left: R32's
+# second round repaired setup to +0.063 ns, and its route read -0.170 ns,
+# so the last round repairs setup to a margin of 0.2 ns, and first buffers
+# every logic gate on a path within that margin whose output slew is over
+# 1.0 ns (top_eco_last.tcl). TOP_FINAL_FROM=5_2_drt
 # finishes the first detailed route without the ECO, and TOP_DRT_END_ITER
 # stops that route after so many iterations, for a quicker sign-off of the
 # routed top.
-TOP_FINAL_FROM ?= 5_3_eco
+TOP_FINAL_FROM ?= 5_4_eco
 TOP_DRT_END_ITER ?=
 # The detailed route and the ECO run at a thread count of their own, so that
 # a rebuild repeats the route that a trial made; the stages before them run
@@ -168,6 +175,7 @@ TOP_DRT_END_ITER ?=
 TOP_ROUTE_THREADS ?= 8
 5_2_drt_threads = $(TOP_ROUTE_THREADS)
 5_3_eco_threads = $(TOP_ROUTE_THREADS)
+5_4_eco_threads = $(TOP_ROUTE_THREADS)
 6_final_before = $(TOP_FINAL_FROM)
 # The top fills Metal2 to Metal5 with the partition's smaller shapes
 # (collector.mk). Density counts over the L outline, without the notch: there
@@ -187,6 +195,7 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 5_2_drt_env = $(if $(TOP_DRT_END_ITER),TOP_DRT_END_ITER=$(TOP_DRT_END_ITER))
 5_2_drt_settings = $(TOP_DRT_END_ITER)
 5_3_eco_files = $(TOP_SCRIPTS)/top_scan_eco.tcl $(TOP_SCRIPTS)/top_extract.tcl
+5_4_eco_files = $(5_3_eco_files) $(TOP_SCRIPTS)/top_eco.tcl
 2_1_floorplan_settings = $(TM2_STRAP_SPACING) $(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_TRACK_USE) $(TOP_UTILIZATION_TARGET) $(TOP_SRAMS) \
 	$(TOP_KEEPOUT) $(TOP_GROWTH) $(TOP_PLACE_UTIL) $(TOP_DIE_AREA)
 2_2_macros_settings = $(TOP_CHANNEL) $(TOP_KEEPOUT) $(TOP_MOUTH)
@@ -199,6 +208,8 @@ TOP_FILL_RULES = flow/fill_rules_top.json
 5_1_grt_settings = $(TOP_GRT)
 5_3_eco_env = $(TOP_ECO)
 5_3_eco_settings = $(TOP_ECO)
+5_4_eco_env = $(TOP_ECO) ECO_ROUNDS=1 SETUP_MARGIN=0.2 ECO_PATH_SLEW=1.0 ECO_PATH_BUFFER=sg13g2_buf_4
+5_4_eco_settings = $(TOP_ECO) ECO_ROUNDS=1 SETUP_MARGIN=0.2 ECO_PATH_SLEW=1.0 ECO_PATH_BUFFER=sg13g2_buf_4
 
 # The routing stages share the partition's scripts, which load the top
 # through FLOW_LOAD.
