@@ -253,29 +253,26 @@ Open items
 
 Every row of the sign-off's pending list, with what stands in for it today,
 and the open items of integration itself. The partition has no open row. The
-top's figures are from R32, its build with the incremental ECO on R30's first
-route. Its sign-off gives ``SIGNOFF OPEN``: every check that misses does so
-under one of these rows.
+top's figures are from R34, its build with the incremental ECO and a last
+ECO round on R30's first route. Its sign-off gives ``SIGNOFF OPEN``: every
+check that misses does so under one of these rows.
 
 =======================================  ===========================================  ================================
 item                                     state                                        stand-in
 =======================================  ===========================================  ================================
-``mocoa_tae:slack:*``                    setup -0.170 ns on 1 endpoint in func        none
-                                         and bist, ``u_combiner.scaled_value[41]``
-``top_flat``                             ``check-flat`` gives the same -0.170 ns      none
-``mocoa_tae:drc:rule/*Fil.h``,           ``tool:`` rows, markers only in the windows  ``make check-window-density``
+``mocoa_tae:drc:rule/*Fil.h``,           ``tool:`` rows, 39 markers in the windows    ``make check-window-density``
 ``mocoa_tae:drc:rule/AFil.g2``           over the notch
 ``top_layout``                           utilization 50.2% against 52%                none
 ``mocoa_tae:mutants:all``                24 of 30 caught against 26                   none
-``mocoa_tae:record``                     no run of the top recorded                   none
 density windows wholly in the notch      4 windows, judged only in the chip           none
 keep-out for the analog ring             not defined                                  none
 =======================================  ===========================================  ================================
 
-Slew and capacitance pass at the top since R32 (R30: 13 and 6 pins over the
-limits on nets to the west-edge pins).
+Setup, hold, slew and capacitance pass at the top in every mode and corner
+since R34 (R30: setup -0.266 ns on 2 endpoints, 13 slew and 6 capacitance
+pins over the limits on nets to the west-edge pins; R32: setup -0.170 ns).
 
 The crossings check failed on R30a, where a scan chain ran from a
 synchronizer's first stage into a lockup latch. The top's ECO stage now
-moves such a stage on the routed database, and R30 and R32 pass it. The DRC reads each partition as a
+moves such a stage on the routed database, and R30 to R34 pass it. The DRC reads each partition as a
 black box, since the partition's own DRC and LVS pass on the same GDS.

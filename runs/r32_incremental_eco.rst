@@ -146,3 +146,76 @@ R32's routed top with sign-off's extraction of each corner: ``clk`` reaches
 its 3,949 registers at 3.039 ns on average at slow (2.818 to 3.246 ns),
 ``pclk`` its 244 at 1.876 ns and ``tck`` its 92 rising-edge registers at
 1.071 ns.
+
+R33 and R34: a last round
+-------------------------
+
+R32's second round repaired setup to +0.063 ns and its route read
+-0.170 ns. A last round of the same ECO was added as stage ``5_4_eco``
+(``ECO_ROUNDS=1``, ``SETUP_MARGIN=0.2``), which ``6_final`` reads, each
+trial in a folder of its own on R32's ``5_3_eco``:
+
+R33 (1,847 s)::
+
+   first route: slow setup -0.170 ns (tns -0.170), hold 0.291 ns; ... pins over slew 0, over capacitance 0
+   round 1, after repair: slow setup 0.151 ns (tns 0.000), hold 0.291 ns; ...
+   round 1, routed: slow setup -0.082 ns (tns -0.082), hold 0.289 ns; ... pins over slew 0, over capacitance 0
+   round 1: cells added 2, resized 6, removed 0; ... nets routed again 29 (with 0 scan nets and 1149 extended-end wires); antenna nets over the ratio 0; router violations 0
+
+Its "put back" count of decap (1,063) is wrong: the stage names its decap
+with the prefix of round 1, which R32's first round had used, so the count
+takes in R32's. The database itself holds 38,269 decap cells against
+R32's 38,271. Sign-off of R33 gave setup -0.0815 ns on the same endpoint:
+the single-strength ``nand3`` still drove the 138 fF net to
+``u_combiner.scaled_value[41]`` (1.52 ns, and 0.70 ns of setup time at its
+1.88 ns slew), while repair had bought its gain upstream on estimated nets
+and lost most of it to the route. Its sign-off (3,566 s) otherwise matched
+R32's: 39 density markers over the notch, hold +0.083 ns, no slew or
+capacitance miss (``electrical`` failed only on the pending row, which was
+still in place when it started).
+
+R34 adds one step ahead of the round's repair (``top_eco_last.tcl``, which
+wraps repair_design and then runs ``top_eco.tcl``): on every path within
+``SETUP_MARGIN`` of failing, a logic gate whose output slew is over
+``ECO_PATH_SLEW`` = 1.0 ns gets a ``sg13g2_buf_4`` next to it, which then
+drives all of its loads. On R32's ``5_3_eco`` it buffered four
+single-strength ``nand3`` gates (``_37296_``, ``_37290_``, ``_46718_``,
+``_39027_``, slews 1.70 to 1.90 ns)::
+
+   first route: slow setup -0.170 ns (tns -0.170), hold 0.291 ns; ... pins over slew 0, over capacitance 0
+   round 1, after repair: slow setup 0.210 ns (tns 0.000), hold 0.291 ns; ...
+   round 1, routed: slow setup 0.221 ns (tns 0.000), hold 0.292 ns; fast setup 2.713 ns (tns 0.000), hold 0.083 ns; pins over slew 0, over capacitance 0
+   round 1: cells added 4, resized 3, removed 0; ... nets routed again 10 (with 0 scan nets and 1149 extended-end wires); antenna nets over the ratio 0; router violations 0
+
+in 1,549 s (the decap count "put back" is wrong again, as in R33). Its
+layout is ``img/r34_top_route.png``.
+
+Sign-off of R34 (``-j 10 --record``, 2,821 s, peak 18.4 GB)::
+
+   SIGNOFF FAIL mocoa_tae (not signed off): 28 passed; failed: record;
+   open: mutants, drc; not applicable: frozen, rebuilt, faults
+
+Setup +0.221 ns and hold +0.083 ns in every mode and corner (40,193 timed
+endpoints), no slew, capacitance or fanout miss, 0 router violations, LVS,
+antenna, crossings, clocks, IR (1.04% and 0.93%) and gate-level simulation
+pass; DRC has only the 39 density markers over the notch; mutants 24 of 30.
+The slack row was taken out before this run, after an earlier sign-off of
+R34 (stopped once its slack and electrical checks had passed) reported that
+nothing failed under it. The record check failed only because its row
+still stood while this run, made with ``--record``, wrote R34's 14 figures
+to ``runs/signoff.csv``. That row is removed; a run of ``--only record``
+gives no figure to compare, so the record check is first judged by the
+next full run.
+
+The project's checks on R34: ``check-scan``, ``check-bist``,
+``check-offgrid``, ``check-window-density`` and ``check-ir`` (1.39% on VDD
+and 1.24% on VSS, with R26p's run) pass; ``check-flat`` passes every mode
+and corner (setup +0.031 ns in func and bist across the hierarchy against
+sign-off's +0.221 ns on the partition's views, shift +7.270 ns, hold
++0.083 ns); ``check-layout`` fails only on utilization (50.2%).
+
+CI
+--
+
+``.ci/run`` from an empty build folder and an empty ``HOME``: 5 passed, 0
+failed at ``d9d3a90`` (968 s) and at ``423f230`` (739 s).

@@ -52,6 +52,8 @@ R26r   f640c96   tae_collector    routed        +0.030     0.000      +0.085    
 R30a   90bd4c3   mocoa_tae        routed (d)    -0.678     -2.661     +0.083     5         40   0.614
 R30    fc1fb2c   mocoa_tae        routed (d)    -0.266     -0.410     +0.081     5         39   0.615
 R32    75b8ebd   mocoa_tae        routed (e)    -0.170     -0.170     +0.084     5         39   0.620
+R33    (f)       mocoa_tae        routed (f)    -0.082     -0.082     +0.083     5         39   0.620
+R34    423f230   mocoa_tae        routed (f)    +0.221     0.000      +0.083     5         39   0.620
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -161,4 +163,11 @@ top's new ECO stage, which repairs in two rounds on extracted parasitics and
 routes again only the nets that it touched: no slew or capacitance pin over
 its limit (R30: 13 and 6). Its row is sign-off's; its 39 DRC markers are
 the density windows over the notch. Overflow is the first route's.
+
+(f) R33 and R34 add a last round of the same ECO as stage ``5_4_eco`` on
+R32's ``5_3_eco``, repairing setup to a margin of 0.2 ns. R33 ran it from
+an uncommitted ``flow/top.mk`` and lost most of the round's gain to the
+route on the same endpoint. R34 first buffers every logic gate whose output
+slew is over 1.0 ns on a path within the margin (four single-strength
+``nand3`` gates). Both rows are sign-off's.
 
