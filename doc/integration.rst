@@ -9,9 +9,8 @@ notch and drives the sample ports on the notch's two edges. The behaviour,
 budgets and their derivations stand in the specification and the interface
 description, which we cite by section.
 
-The floorplan is being reworked. Where a figure is given, it comes from the
-run named beside it, and the rules below are those that the flow scripts
-apply today.
+Where a figure is given, it comes from the run named beside it, and the
+rules below are those that the flow scripts apply.
 
 Outline and notch
 -----------------
@@ -54,27 +53,28 @@ Signal pins are grouped by interface in ``flow/scripts/top_ports.tcl`` and
 placed by ``flow/scripts/top_pins.tcl``. Pins on an upright edge stand in
 pairs, Metal3 and Metal5 on one 0.42 um track, each 1.0 x 0.2 um. Pins on a
 level edge take every second Metal4 track (0.96 um), each 0.2 x 1.0 um.
-Every pin reaches 1 um in from its edge.
+Every pin reaches 1 um in from its edge. ``make pin-spans`` prints each
+group's edge, layers and span from the routed top.
 
 ============  ==========================================  ================  ========================================  ==========================
-group         ports                                       edge              place                                     span (R19)
+group         ports                                       edge              place                                     span (R34)
 ============  ==========================================  ================  ========================================  ==========================
-control       ``clk``, ``rst_n``, ``enc_*``               west              mouth of the channel between u_col1 and   y 662.66 to 671.68 um
+control       ``clk``, ``rst_n``, ``enc_*``               west              mouth of the channel between u_col1 and   y 668.54 to 677.56 um
                                                                             u_col2, centred with JTAG
-JTAG          ``tck``, ``trst_n``, ``tms``, ``tdi``,      west              after control, same mouth                 y 671.48 to 672.52 um
+JTAG          ``tck``, ``trst_n``, ``tms``, ``tdi``,      west              after control, same mouth                 y 677.36 to 678.40 um
               ``tdo``
-APB           ``pclk``, ``presetn``, ``p*``               west              mouth of the channel between u_col2 and   y 1306.52 to 1323.94 um
+APB           ``pclk``, ``presetn``, ``p*``               west              mouth of the channel between u_col2 and   y 1312.40 to 1329.82 um
                                                                             u_col3, centred with test
-test          ``test_mode``, ``scan_en``, ``scan_in``,    west              after APB, same mouth                     y 1323.74 to 1327.72 um
+test          ``test_mode``, ``scan_en``, ``scan_in``,    west              after APB, same mouth                     y 1329.62 to 1333.60 um
               ``scan_out``
-events        ``evt_*``                                   south             centred in the gap east of u_col0         x 3536.54 to 3599.14 um
-collector 1   ``smp1_*``                                  notch, south      from 10 um east of the notch's corner     x 1884.38 to 1899.94 um
+events        ``evt_*``                                   south             centred in the gap east of u_col0         x 3524.06 to 3586.66 um
+collector 1   ``smp1_*``                                  notch, south      from 10 um east of the notch's corner     x 1875.74 to 1891.30 um
                                                           facing
-collector 0   ``smp0_*``                                  notch, south      ending 10 um west of u_col0's east edge   x 3361.82 to 3377.38 um
+collector 0   ``smp0_*``                                  notch, south      ending 10 um west of u_col0's east edge   x 3355.10 to 3370.66 um
                                                           facing
 collector 2   ``smp2_*``                                  notch, west       from 10 um above the notch's corner       y 1004.12 to 1007.68 um
                                                           facing
-collector 3   ``smp3_*``                                  notch, west       centred level with u_col3's pin group     y 1365.74 to 1369.30 um
+collector 3   ``smp3_*``                                  notch, west       centred level with u_col3's pin group     y 1377.08 to 1380.64 um
                                                           facing
 ============  ==========================================  ================  ========================================  ==========================
 
@@ -132,8 +132,8 @@ Clocks
 ------
 
 All three clocks enter on the west edge, each through a single pin: ``clk``
-on Metal3 at y 662.76 um, ``tck`` on Metal5 at y 671.58 um and ``pclk`` on
-Metal3 at y 1309.14 um (R19). The SDC assumes a ``sg13g2_buf_4`` driving
+on Metal3 at y 668.64 um, ``tck`` on Metal5 at y 677.46 um and ``pclk`` on
+Metal3 at y 1315.02 um (R34, ``make pin-spans``). The SDC assumes a ``sg13g2_buf_4`` driving
 each clock. The block's trees are built inside, so the chip sees each clock
 pin as a sink with the insertion delay below: the mean propagated arrival at
 the clock pins of the clock's registers, read on R32's routed top with
@@ -190,10 +190,11 @@ each reset is timed as a test input of its own clock with 2.0 ns outside.
 
 ``scan_en`` is held by case analysis in every sign-off mode, so
 ``make check-flat`` times its tree in shift with the case analysis lifted. On
-R19's routed block it reaches 10,113 scan flops and clock-gate enables between
-7.05 and 15.83 ns after the tester's clock edge at the slow corner, the 2.0 ns
-budget and the clock's arrival at the port registers included, with 8.79 ns
-of setup slack at 40 ns and 0.63 ns of hold slack at the fast corner. The
+R34's routed block it reaches 10,214 scan flops and clock-gate enables between
+6.32 and 12.02 ns after the tester's clock edge at the slow corner, the 2.0 ns
+budget and the clock's arrival at the port registers included, with 11.21 ns
+of setup slack at 40 ns (the worst endpoint captures on the falling edge of
+``tck``) and 0.32 ns of hold slack at the fast corner. The
 tester must keep ``scan_en`` stable for that long after it changes.
 
 Reset and mode sequences

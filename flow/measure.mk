@@ -158,3 +158,37 @@ check-offgrid-fault:
 	! $(OFFGRID_CHECK) $(OFFGRID_DIR)/fault/bad.gds tae_collector > $(OFFGRID_DIR)/fault/bad.log 2>&1
 	grep "^FAIL 8/2 1 off-grid shapes in tae_collector" $(OFFGRID_DIR)/fault/bad.log
 	@echo "check-offgrid fails on the planted faults"
+
+# PIN SPANS
+# The pin table of the integration notes: each port group's edge, layers and
+# span on the routed top. The fault reads the partition, whose pins belong to
+# no group of the top, and must stop.
+PIN_SPANS_ODB ?= $(LAYOUT_TOP_ODB)
+PIN_SPANS = $(OPENROAD) -no_init -no_splash -exit scripts/pin_spans.tcl
+
+.PHONY: pin-spans pin-spans-fault
+
+pin-spans:
+	@mkdir -p $(LAYOUT_DIR)
+	TOP_ODB=$(PIN_SPANS_ODB) $(PIN_SPANS) > $(LAYOUT_DIR)/pin_spans.log 2>&1 || { tail -5 $(LAYOUT_DIR)/pin_spans.log; exit 1; }
+	@grep -E '^(clock |[a-z0-9]+ +[0-9]+ pins)' $(LAYOUT_DIR)/pin_spans.log
+
+pin-spans-fault:
+	@mkdir -p $(LAYOUT_DIR)
+	! TOP_ODB=$(LAYOUT_COLLECTOR_ODB) $(PIN_SPANS) > $(LAYOUT_DIR)/pin_spans_fault.log 2>&1
+	grep -E 'is in no group|has no pins' $(LAYOUT_DIR)/pin_spans_fault.log
+	@echo "pin-spans stops on a layout whose pins belong to no group"
+
+# GDS OVERVIEW
+# The README's small picture of the merged top, from the filled GDS with every
+# cell drawn. The script stops when the kit's layer properties show nothing.
+OVERVIEW_GDS ?= $(TOP_DIR)/6_final.gds
+OVERVIEW_PNG ?= $(LAYOUT_DIR)/mocoa_tae_gds.png
+
+.PHONY: top-overview
+
+top-overview:
+	@mkdir -p $(dir $(OVERVIEW_PNG))
+	klayout -zz -r scripts/gds_overview.py -rd gds=$(OVERVIEW_GDS) \
+		-rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$(OVERVIEW_PNG)
+	@test -s $(OVERVIEW_PNG)
