@@ -225,10 +225,15 @@ Over the L, the block's global densities pass (R19: Activ 35.6%, Metal1 to
 Metal5 37.7% to 41.4%, TopMetal2 50.3%). The kit's 800 x 800 um windows that
 cover the notch fail in the block's own DRC, because the deck divides each
 window's shapes by the whole window, notch included (R19: AFil.g2 6, M1Fil.h
-6, M2Fil.h 10, M3Fil.h 6, M4Fil.h 6, M5Fil.h 5). In the window from
+6, M2Fil.h 10, M3Fil.h 6, M4Fil.h 6, M5Fil.h 5; the same 39 in R35). In the window from
 (2000, 800) to (2800, 1600) um, Metal1 covers 9.1% of the window and 37.6%
 of its part in the L. These 39 windows can be judged only in the chip's GDS,
-with the capture block in the notch. The partition's TopMetal2 density
+with the capture block in the notch. Until then ``make
+check-window-density`` judges the 14 windows that the notch cuts over their
+part inside the L; in R35 the worst minimums are AFil.g2 32.30%, M1Fil.h
+34.78%, M2Fil.h 30.28%, M3Fil.h 35.23%, M4Fil.h 36.07% and M5Fil.h 38.29%
+against 25%, and the worst maximum M5Fil.k 56.99% against 75%. The 4
+windows wholly in the notch hold none of the block's shapes. The partition's TopMetal2 density
 (TM2.c) is met only in the top's GDS, where the top fills that layer over
 the partitions.
 
@@ -254,9 +259,10 @@ Open items
 
 Every row of the sign-off's pending list, with what stands in for it today,
 and the open items of integration itself. The partition has no open row. The
-top's figures are from R34, its build with the incremental ECO and a last
-ECO round on R30's first route. Its sign-off gives ``SIGNOFF OPEN``: every
-check that misses does so under one of these rows.
+top's figures are from release 1.0 (R35, one ``make signoff`` from a clean
+checkout of ``db6e220``), whose databases are byte-identical to R34's. Its
+sign-off gives ``SIGNOFF OPEN``: every check that misses does so under one
+of these rows.
 
 =======================================  ===========================================  ================================
 item                                     state                                        stand-in
@@ -270,7 +276,7 @@ keep-out for the analog ring             not defined                            
 =======================================  ===========================================  ================================
 
 Setup, hold, slew and capacitance pass at the top in every mode and corner
-since R34 (R30: setup -0.266 ns on 2 endpoints, 13 slew and 6 capacitance
+since R34 and in R35 (R30: setup -0.266 ns on 2 endpoints, 13 slew and 6 capacitance
 pins over the limits on nets to the west-edge pins; R32: setup -0.170 ns).
 
 The crossings check failed on R30a, where a scan chain ran from a

@@ -54,6 +54,8 @@ R30    fc1fb2c   mocoa_tae        routed (d)    -0.266     -0.410     +0.081    
 R32    75b8ebd   mocoa_tae        routed (e)    -0.170     -0.170     +0.084     5         39   0.620
 R33    (f)       mocoa_tae        routed (f)    -0.082     -0.082     +0.083     5         39   0.620
 R34    423f230   mocoa_tae        routed (f)    +0.221     0.000      +0.083     5         39   0.620
+R35    db6e220   tae_collector    release (g)   +0.030     0.000      +0.085     -         0    0.239
+R35    db6e220   mocoa_tae        release (g)   +0.221     0.000      +0.083     5         39   0.620
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -64,7 +66,8 @@ Records: ``r01_taps.rst`` (filter size against the cell budget),
 ``r14_top_first_route.rst``, ``r15_top_signoff_and_trials.rst``,
 ``r18_rebuild_and_top_signoff.rst``, ``r19_fill_and_top_drc.rst``,
 ``r20_top_grt_trials.rst``, ``r21_pins_outline_and_long_wires.rst``,
-``r29_clock_taps_and_channels.rst``, ``r32_incremental_eco.rst``.
+``r29_clock_taps_and_channels.rst``, ``r32_incremental_eco.rst``,
+``r35_release.rst``.
 
 RTL freeze is declared on the RTL of commit ``49c54e3``, which R09 and R10
 were built from. A later RTL change needs a reason from a report, a review or
@@ -171,3 +174,10 @@ route on the same endpoint. R34 first buffers every logic gate whose output
 slew is over 1.0 ns on a path within the margin (four single-strength
 ``nand3`` gates). Both rows are sign-off's.
 
+(g) R35 (record ``r35_release.rst``) is release 1.0: one ``make signoff``
+from a clean checkout of ``db6e220``, 4 h 52 min. The partition gives
+``SIGNOFF PASS`` (and passes ``--release``), the top ``SIGNOFF OPEN`` on
+mutants and the density windows over the notch, and every project check
+passes but ``check-layout`` (the top's utilization, 50.2%). Its databases
+are byte-identical to R26p's and R34's, so its rows repeat theirs
+(overflow from those runs' global routes).

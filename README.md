@@ -11,9 +11,7 @@ thresholds them against a 256x32 SRAM of radial-zone thresholds and queues
 64-bit defect events in a 256x64 SRAM. Control is APB on its own clock, and an
 IEEE 1149.1 TAP runs memory BIST on all 18 SRAMs.
 
-![routed partition, run R09d](runs/img/r09_collector_route.png)
-
-![routed top with the four partitions, run R34 (fill not shown)](runs/img/r34_top_route.png)
+![the merged top's filled GDS with its four partitions, release 1.0 (run R35; Metal2 to TopMetal1, fill hidden)](runs/img/r35_top_gds.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -22,53 +20,41 @@ and their records are in [runs/](runs/).
 
 ## Status
 
-The design is not signed off.
+Release 1.0 is commit `db6e220`, built by one `make signoff` from a clean
+checkout with an empty `build/` (run R35, record
+[runs/r35_release.rst](runs/r35_release.rst), 4 h 52 min). The design is
+not signed off: the partition is, the top is not.
 
-The partition `tae_collector` is signed off. Its rebuild R26p gives
-`SIGNOFF PASS tae_collector: 30 passed` (setup +0.030 ns, hold +0.085 ns,
-DRC, LVS, antenna, IR drop 0.074%, gate-level simulation, mutants 27 of 30).
-R26r rebuilt it from a clean checkout of `f640c96` at `make`'s default of 4
-threads, and sign-off again gave `SIGNOFF PASS` with the same figures and
-byte-identical timing views and LEF.
+- `tae_collector`: `SIGNOFF PASS tae_collector: 29 passed`, and
+  `--release` passes too. Setup +0.030 ns, hold +0.085 ns, DRC, LVS,
+  antenna, IR drop 0.074%, gate-level simulation, mutants 27 of 30.
+- `mocoa_tae`: `SIGNOFF OPEN mocoa_tae (not signed off): 28 passed; open:
+  mutants, drc`. Setup +0.221 ns and hold +0.083 ns in every mode and
+  corner, slew and capacitance, routing (0 router violations), LVS,
+  antenna, crossings, equivalence, the power grid, IR drop, clocks (port
+  skew and clock-pin slew), gate-level simulation, bench, coverage and the
+  record check pass. `--release` was not run at the top, since it is open.
+- The project's checks: `check-scan`, `check-xreset`, `check-bist`,
+  `check-flat`, `check-offgrid`, `check-ir` and `check-window-density` pass;
+  `check-layout` fails on the top's utilization.
 
-The top `mocoa_tae` is not signed off. R34 is its build with the
-incremental ECO on R30's first detailed route and a last ECO round, on the
-outline of R26 (3730.56 x 1988.28 um) and the signed-off partition's views
-(record `r32_incremental_eco.rst`, commit `423f230`). Its sign-off passes
-setup and hold in every mode and corner, slew and capacitance, routing (0
-router violations), LVS, antenna, crossings, equivalence, the power grid,
-IR drop, clocks (port skew and clock-pin slew), gate-level simulation, the
-bench and coverage, and gives `SIGNOFF FAIL mocoa_tae (not signed off): 28 passed; failed:
-record; open: mutants, drc`. The record check failed only because its
-pending row still stood while the run, made with `--record`, wrote R34's 14
-figures to `runs/signoff.csv`; the row is removed, and the next full run
-compares against those figures (a run of `--only record` gives no figure to
-compare, so it was not shown passing). Open:
-- Mutants 24 of 30 (80% against 85%), with four attempts recorded in
-  [signoff/pending](signoff/pending).
-- Utilization 50.2% against 52%: the upper channel takes buffers and spares,
-  so it counts as free core. Narrowing the outline to 52.5% (R31) overflowed
-  147 gcells at global route.
-- DRC: the 39 density markers in the windows over the notch (`tool:` rows,
-  with `make check-window-density` standing in, which passes).
+Open, each after the attempts recorded in [signoff/pending](signoff/pending):
+- Mutants at the top: 24 of 30 (80% against 85%). The six survivors need
+  partition streams that arrive apart, a pointer gap that the APB link never
+  makes, or are equivalent.
+- Utilization of the top: 50.2% against 52%. The upper channel takes
+  buffers and spares, so it counts as free core; narrowing the outline to
+  52.5% (R31) overflowed 147 gcells at global route.
+- DRC at the top: only the 39 density markers in the 800 um windows over
+  the notch, which the kit's deck divides by the whole window, notch
+  included (`tool:` rows; `make check-window-density` stands in and passes).
 
-What changed since R30 (record `r32_incremental_eco.rst`):
-- The top's ECO routes again only the nets that it touched, in up to two
-  rounds on the first route, with the scan ECO's moves in the same stage
-  (R32): the slew and capacitance pins went from 13 and 6 (R30) to none, and
-  setup from -0.266 to -0.170 ns, in 4,921 s against 9,118 s for R30's ECO,
-  second route and scan ECO.
-- A last round (stage `5_4_eco`) first buffers every logic gate with an
-  output slew over 1.0 ns on a path within 0.2 ns of failing, then repairs
-  to that margin (R34): setup +0.221 ns on the stage's extraction and at
-  sign-off, in 1,549 s.
-- `make signoff` runs the partition's sign-off beside the top's flow.
-
-Release 1.0 has not been made: no `make signoff` from a clean checkout has
-run at the top. From the stage times of R26r, R30, R32 and R34 the whole
-build takes about six hours: the partition 1.5 h, the top 3.7 h (its first
-detailed route 1.2 h, the two ECO stages 1.8 h), its sign-off 0.8 h, with
-the partition's sign-off beside the top's flow.
+R35's databases are byte-identical to those of R26p (the partition) and
+R34 (the top: R30's first detailed route, the incremental ECO of R32 and
+the last ECO round of R34, records `r32_incremental_eco.rst` and
+`r29_clock_taps_and_channels.rst`), so each figure below that names R34 or
+R26p is also R35's. `make handoff` on the release build gathers all 26
+views of both levels with their manifest.
 
 The RTL changed after freeze only where reports called for it: the
 partition's latency assertions (runs.rst) and the four registered long wires
@@ -80,22 +66,22 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.030 ns at slow 1.08 V 125 C, hold +0.085 ns at fast (R26p, R26r); top setup +0.221 ns at sign-off (+0.031 ns in flat timing across the hierarchy), hold +0.083 ns, met in every mode and corner, routed with 0 router violations | R26p, R26r, R34 |
+| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.030 ns at slow 1.08 V 125 C, hold +0.085 ns at fast (R26p, R26r); top setup +0.221 ns at sign-off (+0.031 ns in flat timing across the hierarchy), hold +0.083 ns, met in every mode and corner, routed with 0 router violations | R26p, R26r, R34, R35 |
 | throughput | 1 bin per collector per cycle | 1.0000 (`FIGURE bins_per_cycle`, workload run) | R09 sign-off bench |
 | latency, sample to row write | at most 18 cycles | 13 cycles at `TAPS` = 8, held by an RTL assertion in every run | R09 sign-off bench |
 | design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 (R01); the partition now synthesizes to 12,656 with Booth multipliers | R01, R13 |
-| partition utilization | 53% | 61.4% of the free core, routed | R09d |
-| top utilization | 52% | 50.2% of the free core with the upper channel open to cells (`check-layout`); 52.2% with it closed at global route (R29); the narrower outline of R31 overflowed | R34, R29, R31 |
-| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,417,398 um2; partition 1,030,753 um2 | R34, R26p |
+| partition utilization | 53% | 62.4% of the free core, routed (`check-layout`) | R35 |
+| top utilization | 52% | 50.2% of the free core with the upper channel open to cells (`check-layout`); 52.2% with it closed at global route (R29); the narrower outline of R31 overflowed | R34, R35, R29, R31 |
+| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,417,398 um2; partition 1,030,753 um2 | R34, R26p, R35 |
 | channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL); top 24 of 30 (80% against 85%), one proved equivalent and one set aside | R09, R34 |
-| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p); top 1.04% on VDD and 0.93% on VSS at 167.0 mW, fed at the ten TopMetal2 taps; both levels added and scaled to 1.25 times, 1.39% and 1.24% against 2% (`make check-ir`, estimate: typical-corner power) | R26p, R34 |
-| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p); top: LVS and antenna clean, the partitions read as black boxes; DRC: only the 39 density markers in the 800 um windows over the notch, which the kit's deck divides by the whole window (`tool:` rows; `make check-window-density` passes on the windows' parts inside the L) | R26p, R34 |
-| decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um (R09d); top decap in every stretch, 145 groups, 85.7 um | R09d, R34 |
-| memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R34 |
-| scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R34 |
-| no control output unknown after reset | four-state simulation | passes (`make check-xreset`) | `3217f75` |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL); top 24 of 30 (80% against 85%) and 19 of 20 in control, one proved equivalent and one set aside | R09, R34, R35 |
+| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p); top 1.04% on VDD and 0.93% on VSS at 167.0 mW, fed at the ten TopMetal2 taps; both levels added and scaled to 1.25 times, 1.39% and 1.24% against 2% (`make check-ir`, estimate: typical-corner power) | R26p, R34, R35 |
+| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p); top: LVS and antenna clean, the partitions read as black boxes; DRC: only the 39 density markers in the 800 um windows over the notch, which the kit's deck divides by the whole window (`tool:` rows; `make check-window-density` passes on the windows' parts inside the L) | R26p, R34, R35 |
+| decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um (R09d); top decap in every stretch, 145 groups, 85.7 um | R09d, R34, R35 |
+| memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R34, R35 |
+| scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R34, R35 |
+| no control output unknown after reset | four-state simulation | passes (`make check-xreset`) | `3217f75`, R35 |
 
 ## Tools
 
@@ -118,8 +104,9 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 | `make check-scan`, `make check-xreset`, `make check-bist`, `make check-flat`, `make check-layout`, `make check-offgrid` | scan shift through every chain; four-state reset simulation; memory BIST through the TAP on the final netlists; flat timing across the hierarchy; utilization, channels, spares and decap on the routed databases; Metal1 pin shapes off the 5 nm grid in both levels' GDS, allowed only inside the kit's SRAMs |
 | `make check-window-density` | the density windows that the notch cuts, each judged over its part inside the L outline against the kit's windowed rules |
 | `make check-ir` | the static IR drop of both levels added, from each level's sign-off run, scaled to 1.25 times peak power, against 2% |
+| `make pin-spans`, `make top-overview` | each port group's edge, layers and span on the routed top, for the integration notes; the small picture of the merged top's GDS |
 | `make handoff` | both levels' GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each mode in `build/handoff`, with a manifest |
-| `make check-floorplan-fault`, `make collector-ci-faults`, `make check-scan-fault`, `make check-xreset-fault`, `make check-bist-fault`, `make check-flat-fault`, `make check-flat-scan-fault`, `make check-layout-fault`, `make check-offgrid-fault`, `make check-ir-fault`, `make check-window-density-fault`, `make check-corridor-fault`, `make collector-abstract-fault` | show those checks failing on planted faults |
+| `make check-floorplan-fault`, `make collector-ci-faults`, `make check-scan-fault`, `make check-xreset-fault`, `make check-bist-fault`, `make check-flat-fault`, `make check-flat-scan-fault`, `make check-layout-fault`, `make check-offgrid-fault`, `make check-ir-fault`, `make check-window-density-fault`, `make check-corridor-fault`, `make collector-abstract-fault`, `make pin-spans-fault` | show those checks failing on planted faults |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` (`--check` compares them) |
 
 `.ci/run` installs what the checks need and calls `make ci`, which runs its
@@ -128,11 +115,12 @@ any did. The checks
 `check-flat` and the top's half of `check-bist`, `check-scan` and
 `check-layout` need the top's routed database. `check-flat` reads the flow's
 nominal SPEF, or with `FLAT_PARASITICS=signoff` sign-off's extraction of
-each corner from the last sign-off runs, as `make signoff` does. On R34,
-`check-scan`, `check-bist`, `check-offgrid`, `check-window-density`,
-`check-flat` (setup +0.031 ns, hold +0.083 ns in every mode) and `check-ir`
-(with R26p's sign-off run) pass, and `check-layout` fails only on
-utilization (50.2%), with the figure in `signoff/pending`. Since the top's DRC reads the partitions as
+each corner from the last sign-off runs, as `make signoff` does. In the
+release run R35, `check-scan`, `check-xreset`, `check-bist`,
+`check-offgrid`, `check-window-density`, `check-flat` (setup +0.031 ns,
+hold +0.083 ns in every mode) and `check-ir` (1.39% and 1.24%) pass, and
+`check-layout` fails only on the top's utilization (50.2%), with the figure
+in `signoff/pending`. Since the top's DRC reads the partitions as
 black boxes, `check-offgrid` also covers the kit's SRAMs inside them, which
 sign-off no longer opens.
 
