@@ -131,3 +131,10 @@ off. The top is not: its mutant score (24 of 30 against 26), its
 utilization (50.2% against 52%) and the density windows over the notch
 (``tool:`` rows, with ``make check-window-density`` standing in) stay open,
 each after the attempts listed in ``signoff/pending``.
+
+CI
+--
+
+``.ci/run`` from a clean clone with an empty build folder and an empty
+``HOME``: 5 passed, 0 failed at ``a99d008``, the commit that recorded this
+run (736 s).
