@@ -45,13 +45,11 @@ module tae_async_fifo #(
         end
     end
 
-    always @(posedge write_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
-            storage0 <= {WIDTH{1'b0}};
-            storage1 <= {WIDTH{1'b0}};
-            storage2 <= {WIDTH{1'b0}};
-            storage3 <= {WIDTH{1'b0}};
-        end else if (write_accepted) begin
+    // The words have no reset: the reader takes one only below the write
+    // pointer that it has synchronized, and a reset of the writer alone must
+    // not change a word that the reader may still take.
+    always @(posedge write_clk) begin
+        if (write_accepted) begin
             case (write_binary[1:0])
                 2'd0:    storage0 <= write_data;
                 2'd1:    storage1 <= write_data;

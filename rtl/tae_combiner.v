@@ -436,6 +436,9 @@ module tae_combiner (
     end
 
     // RUNS
+    // A run held open by a track that idle interrupts stays open through the
+    // gap, a BIST run included, and closes with its cut bit at the first bin
+    // after it.
     reg         run_active;
     reg  [15:0] run_track;
     reg  [11:0] run_start;
@@ -490,9 +493,6 @@ module tae_combiner (
             run_peak_col <= 2'd0;
             last_valid   <= 1'b0;
             last_index   <= 12'd0;
-        end else if (clear) begin
-            run_active <= 1'b0;
-            last_valid <= 1'b0;
         end else if (bin_valid_q) begin
             run_active   <= (extend_run | open_run) & ~last_bin;
             run_track    <= next_track;

@@ -89,11 +89,18 @@ module tae_jtag_tap (
     end
 
     // BIST STATUS
-    // Done crosses through synchronizers. Fail is held by the controllers
-    // while done is high, so it is taken only where the synchronized done is.
+    // Done crosses through synchronizers. A controller's fail bits are settled
+    // before its done rises and are cleared with it, so they are taken into
+    // fail_held at the tck edge at which the synchronized done rises, and held
+    // while it stays high. A capture thus reads each SRAM's done together with
+    // its fail, also in the two tck edges in which the synchronized done lags
+    // a cleared one. Done is read under the selection of the run that the
+    // controllers carry out, which the TAP keeps in bist_select.
     wire [4:0]  done_synced;
+    wire [17:0] done_spread;
     wire [17:0] done_bits;
     wire [17:0] fail_bits;
+    reg  [17:0] fail_held;
 
     genvar controller;
     generate
@@ -107,8 +114,17 @@ module tae_jtag_tap (
         end
     endgenerate
 
-    assign done_bits = bist_select & {{2{done_synced[4]}}, {4{done_synced[3]}}, {4{done_synced[2]}}, {4{done_synced[1]}}, {4{done_synced[0]}}};
-    assign fail_bits = bist_fail & done_bits;
+    assign done_spread = {{2{done_synced[4]}}, {4{done_synced[3]}}, {4{done_synced[2]}}, {4{done_synced[1]}}, {4{done_synced[0]}}};
+    assign done_bits   = bist_select & done_spread;
+    assign fail_bits   = fail_held & done_bits;
+
+    always @(posedge tck or negedge rst_n) begin
+        if (!rst_n) begin
+            fail_held <= 18'd0;
+        end else begin
+            fail_held <= (fail_held & done_spread) | (bist_fail & ~done_spread);
+        end
+    end
 
     // DATA REGISTERS
     reg [36:0] data_shift;
@@ -143,9 +159,17 @@ module tae_jtag_tap (
                 end
             end
 
-            if ((state == UPDATE_DR) & is_mbist) begin
-                bist_start  <= data_shift[0];
-                bist_select <= data_shift[18:1];
+            // Test-Logic-Reset, however entered, clears start and aborts a
+            // run. The select is loaded only with a start that rises, so it
+            // stays that of the run while start is held and after it clears.
+            if (state == TEST_LOGIC_RESET) begin
+                bist_start  <= 1'b0;
+                bist_select <= 18'd0;
+            end else if ((state == UPDATE_DR) & is_mbist) begin
+                bist_start <= data_shift[0];
+                if (data_shift[0] & ~bist_start) begin
+                    bist_select <= data_shift[18:1];
+                end
             end
         end
     end

@@ -155,19 +155,19 @@ reason = "two-stage tae_sync synchronizers: the APB bridge's handshake flags and
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.u_request_fifo.storage*", "u_bridge.u_response_fifo.storage*"]
-reason = "words of the bridge's asynchronous FIFOs, read only below the synchronized write pointer"
+reason = "words of the bridge's asynchronous FIFOs, which have no reset and are read only below the synchronized write pointer, so a reset of the writer alone leaves every word that the reader may take"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_col*.mbist_fail", "u_mbist.fail"]
-to = ["u_tap.data_shift"]
-reason = "each BIST fail flag is held while its done flag is high, and the TAP captures it only under its synchronized done"
+to = ["u_tap.fail_held"]
+reason = "each BIST fail flag is settled before its done flag rises, and the TAP loads it into fail_held only at the tck edge at which the synchronized done rises, then holds it while that done stays high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_select"]
 to = ["u_bist_gate.select"]
-reason = "the TAP loads the SRAM select with bist_start, and the BIST gate takes it on the rising edge of the synchronized start"
+reason = "the TAP loads the SRAM select only with a rising bist_start and clears both in Test-Logic-Reset, and the BIST gate takes it on the rising edge of the synchronized start"
 
 [[crossing]]
 scheme = "reset"

@@ -469,16 +469,29 @@ module tae_tb;
 
   task automatic tap_dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     bit out;
-    data_out = '0;
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
+    tap_dr_shift(length, data_in, 1'b0, data_out);
+  endtask
+
+  // Starts in Capture-DR. With chain set it leaves Update-DR through
+  // Select-DR-Scan straight into the next Capture-DR.
+  task automatic tap_dr_shift(input int length, input logic [63:0] data_in, input bit chain,
+                              output logic [63:0] data_out);
+    bit out;
+    data_out = '0;
     tap_step(1'b0, 1'b0, out);
     for (int i = 0; i < length; i++) begin
       tap_step(i == length - 1, data_in[i], out);
       data_out[i] = out;
     end
     tap_step(1'b1, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    if (chain) begin
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+    end else begin
+      tap_step(1'b0, 1'b0, out);
+    end
   endtask
 
   // Scans that stop in Pause after split bits, then resume through Exit2
@@ -857,6 +870,17 @@ module tae_tb;
     end
   endtask
 
+  bit encoder_forked = 1'b0;
+
+  task automatic start_encoder();
+    encoder_phase = 0;
+    encoder_on = 1'b1;
+    if (!encoder_forked) begin
+      encoder_forked = 1'b1;
+      fork encoder_driver(); join_none
+    end
+  endtask
+
   task automatic zone_priority_check();
     logic [31:0] track;
     int launch;
@@ -879,9 +903,7 @@ module tae_tb;
     #1;
     port_word[127:64] = {4{16'd1000}};
     port_word[63:60] = 4'hF;
-    encoder_phase = 0;
-    encoder_on = 1'b1;
-    fork encoder_driver(); join_none
+    start_encoder();
 
     // Lock, then one write a revolution
     repeat (2 * REVOLUTION_CYCLES) @(posedge clk);
@@ -1135,6 +1157,75 @@ module tae_tb;
     if (events_received != events_at_release) fail("no event transfer after rst_n before the function restarts");
   endtask
 
+  // READS CUT BY RST_N
+  // rst_n alone falls at a swept time after the setup edge of a read. The
+  // steps are 2 ns from 100 ns on, across the last pclk cycles of the 180 ns
+  // that the read takes.
+  localparam real CUT_COARSE_NS = 8.0;
+  localparam real CUT_FINE_NS = 2.0;
+  localparam real CUT_FINE_FROM_NS = 100.0;
+  localparam real CUT_LAST_NS = 200.0;
+
+  task automatic cut_read_sweep(input logic [11:0] addr, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int points;
+    int wrong;
+    int cut;
+    real offset;
+    string first_wrong;
+    points = 0;
+    wrong = 0;
+    cut = 0;
+    offset = 2.0;
+    while (offset <= CUT_LAST_NS) begin
+      if (addr != ADDR_ID) apb_write(addr, value);
+      apb_claim();
+      @(posedge pclk);
+      fork
+        begin
+          #(offset);
+          rst_n = 1'b0;
+        end
+      join_none
+      #1;
+      paddr = addr;
+      pwrite = 1'b0;
+      psel = 1'b1;
+      penable = 1'b0;
+      apb_complete(data, error, waits);
+      apb_release();
+      points++;
+      if (error) cut++;
+      else if (data != value) begin
+        if (wrong == 0) first_wrong = $sformatf("0x%08h with pslverr 0, rst_n falling %0.1f ns after the setup edge",
+                                                data, offset);
+        wrong++;
+      end
+
+      // Core out of reset, link flushed
+      wait (!rst_n);
+      repeat (4) @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      repeat (64) @(posedge pclk);
+      offset += (offset < CUT_FINE_FROM_NS) ? CUT_COARSE_NS : CUT_FINE_NS;
+    end
+    $display("%s reads cut by rst_n: %0d points, %0d with pslverr, %0d with wrong data", name, points, cut, wrong);
+    if (wrong != 0)
+      fail($sformatf("read of %s cut by rst_n alone ends with pslverr or its value 0x%08h: %s (%0d of %0d points)",
+                     name, value, first_wrong, wrong, points));
+    if (cut == 0) fail($sformatf("rst_n during a read of %s ends some of them with pslverr", name));
+  endtask
+
+  task automatic cut_read_check();
+    extend_deadline(2.0e6);
+    cut_read_sweep(ADDR_ID, ID_VALUE, "ID");
+    cut_read_sweep(ADDR_GAIN0 + 12'h4, 32'h0000_5A3C, "GAIN1");
+    cut_read_sweep(ADDR_PITCH, 32'h0012_3456, "PITCH");
+  endtask
+
   bit resets_mid_done = 1'b0;
   int resets_lines = 0;
 
@@ -1174,6 +1265,7 @@ module tae_tb;
     // rst_n alone while samples flow
     score_reset(SCORE_OFF);
     core_reset_check();
+    cut_read_check();
 
     // Function restarts from a clean state
     apply_config();
@@ -1525,6 +1617,10 @@ module tae_tb;
     replay(stim_lines.size(), 0);
     wait (window_bist_done);
     drain_and_judge();
+
+    bist_results_check();
+    open_run_check();
+    tms_reset_check();
   endtask
 
   bit window_bist_done = 1'b0;
@@ -1587,6 +1683,288 @@ module tae_tb;
     #1;
     rst_n = 1'b1;
     repeat (64) @(posedge pclk);
+  endtask
+
+  // RUN HELD OPEN THROUGH A BIST RUN
+  // Every bin passes a zero threshold, so each track is one run of 4,096
+  // bins. IDLE cuts a track near bin 797 and a BIST run fills the gap.
+  localparam int GAP_ZONES = 41;
+  localparam int GAP_IDLE_CYCLE = 768;   // after the event of the whole track before
+  localparam int GAP_LENGTH_SLACK = 60;  // crossing to event port, with margin
+
+  task automatic gap_zones();
+    for (int z = 0; z < GAP_ZONES; z++) apb_write(ADDR_ZONE + 12'(4 * z), 32'd0);
+  endtask
+
+  // Waits for an event of a whole track, from index first of the log on
+  task automatic wait_whole_track(input int first, input int revolutions, output int found);
+    longint limit;
+    limit = cycle + longint'(revolutions) * REVOLUTION_CYCLES;
+    found = -1;
+    while (found < 0 && cycle < limit) begin
+      @(posedge clk);
+      for (int i = first; i < event_log.size(); i++)
+        if (event_log[i][35:23] == 13'd4096 && found < 0) found = i;
+    end
+  endtask
+
+  task automatic open_run_check();
+    logic [3:0] captured_ir;
+    logic [31:0] drops;
+    logic [63:0] cut_event;
+    longint track_end;
+    longint idle_first;
+    longint idle_last;
+    int whole;
+    int at_idle;
+    int after_gap;
+    int cut_index;
+    int interrupted;
+    int shortest;
+    int longest;
+    extend_deadline(3.0e6);
+
+    // One bin a cycle, ADVANCE at every bin 0
+    @(posedge clk);
+    #1;
+    port_word = '0;
+    core_reset();
+    apb_write(ADDR_SPIN_SCALE, 32'h4_0000);
+    apb_write(ADDR_PITCH, 32'h1000);
+    gap_zones();
+    for (int c = 0; c < 4; c++) apb_write(ADDR_COEF + 12'(32 * c), 32'h4000);
+    apb_write(ADDR_CTRL, 32'd0);
+    score_reset(SCORE_OFF);
+    event_log.delete();
+    logging = 1'b1;
+    @(posedge clk);
+    #1;
+    port_word[127:64] = {4{16'd1000}};
+    port_word[63:60] = 4'hF;
+    start_encoder();
+
+    // IDLE near bin 797 of the track after a whole one
+    wait_whole_track(0, 6, whole);
+    if (whole < 0) stop("tracks of one run each come out at one bin per cycle");
+    track_end = cycle;
+    interrupted = event_log[whole][63:48] + 1;
+    while (cycle < track_end + GAP_IDLE_CYCLE) @(posedge clk);
+    idle_first = cycle;
+    apb_write(ADDR_CTRL, 32'd1);
+    idle_last = cycle;
+    wait_status(BIT_IDLE_READY, BIT_IDLE_READY, 60, "IDLE_READY rises while a cut track holds its run open");
+    at_idle = event_log.size();
+
+    tap_ir_scan(IR_MBIST, captured_ir);
+    bist_run(ALL_SRAMS, "BIST while a cut track holds its run open");
+    gap_zones();
+    apb_write(ADDR_CTRL, 32'd0);
+    after_gap = event_log.size();
+    wait_whole_track(after_gap, 4, whole);
+    apb_write(ADDR_CTRL, 32'd1);
+    encoder_on = 1'b0;
+    repeat (200) @(posedge clk);
+    logging = 1'b0;
+
+    // The cut run comes first after the gap
+    cut_index = -1;
+    for (int i = whole - 1; i >= 0; i--) if (event_log[i][63:48] == 16'(interrupted)) cut_index = i;
+    shortest = int'(idle_first - track_end);
+    longest = int'(idle_last - track_end) + GAP_LENGTH_SLACK;
+    $display("open run: track %0d cut, %0d events before IDLE, %0d at the gap, whole track at %0d, cut event at %0d",
+             interrupted, at_idle, after_gap, whole, cut_index);
+    if (whole < 0) fail("tracks come out again after the BIST run");
+    if (cut_index < 0) begin
+      fail($sformatf("run held open by cut track %0d comes out after the gap, across the BIST run: no event of it",
+                     interrupted));
+    end else begin
+      cut_event = event_log[cut_index];
+      $display("open run: cut event %016h, length %0d, expected %0d to %0d", cut_event, cut_event[35:23], shortest, longest);
+      if (cut_index != after_gap)
+        fail($sformatf("run of cut track %0d is the first event after the gap: event %0d of %0d, gap at %0d",
+                       interrupted, cut_index, event_log.size(), after_gap));
+      if (cut_event[47:36] != 12'd0 || cut_event[0] != 1'b1 || int'(cut_event[35:23]) < shortest ||
+          int'(cut_event[35:23]) > longest)
+        fail($sformatf("run of cut track %0d comes out with start 0, length %0d to %0d and cut 1: %016h",
+                       interrupted, shortest, longest, cut_event));
+    end
+    apb_read(ADDR_EVT_DROPS, drops);
+    if (drops != 0) fail($sformatf("no event dropped across the BIST run, EVT_DROPS %0d", drops));
+  endtask
+
+  // MBIST RESULTS
+  // test_mode held high through a march makes every selected SRAM fail,
+  // because the read data then come from scan flops that hold 0.
+  localparam logic [17:0] RUN_SELECT = 18'h1_F0FF;
+  localparam logic [17:0] LATER_SELECT = 18'h3_F00F;
+  localparam real MARCH_LIMIT_NS = 100000.0;
+
+  task automatic select_change_run(input bit failing);
+    bit start_held;
+    logic [17:0] done;
+    logic [17:0] failed;
+    logic [17:0] expected;
+    logic [17:0] first_done;
+    logic [17:0] first_failed;
+    int stray;
+    real limit_ns;
+    string name;
+    name = failing ? "run with failing SRAMs" : "clean run";
+    expected = failing ? RUN_SELECT : 18'd0;
+    wait_status(BIT_IDLE_READY, BIT_IDLE_READY, 20, {name, ": IDLE_READY before the start"});
+    test_mode = failing;
+    mbist_scan(1'b1, RUN_SELECT, start_held, done, failed);
+    repeat (1000) @(posedge clk);
+
+    // Polls load another select with start held
+    stray = 0;
+    limit_ns = $realtime + MARCH_LIMIT_NS;
+    do begin
+      mbist_scan(1'b1, LATER_SELECT, start_held, done, failed);
+      if ((done & ~RUN_SELECT) != 18'd0 || (failed & ~done) != 18'd0 || (failed & done) != (expected & done)) begin
+        if (stray == 0) begin
+          first_done = done;
+          first_failed = failed;
+        end
+        stray++;
+      end
+    end while (done != RUN_SELECT && $realtime < limit_ns);
+    test_mode = 1'b0;
+    if (stray != 0)
+      fail($sformatf("%s: done only for SRAMs of the run's selection 0x%05h, fail only with done: done 0x%05h, fail 0x%05h",
+                     name, RUN_SELECT, first_done, first_failed));
+    if (done != RUN_SELECT || failed != expected)
+      fail($sformatf("%s: done for the run's selection 0x%05h with fail 0x%05h after select 0x%05h is loaded: done 0x%05h, fail 0x%05h",
+                     name, RUN_SELECT, expected, LATER_SELECT, done, failed));
+
+    mbist_scan(1'b0, LATER_SELECT, start_held, done, failed);
+    wait_status(BIT_BIST_ACTIVE, 32'd0, 5, {name, ": BIST_ACTIVE low once start is cleared"});
+    mbist_scan(1'b0, 18'd0, start_held, done, failed);
+    if (start_held || done != 18'd0 || failed != 18'd0)
+      fail($sformatf("%s: clearing start clears done and fail: start %0d done 0x%05h fail 0x%05h", name, start_held, done, failed));
+  endtask
+
+  // Run on every SRAM with test_mode high through the march
+  task automatic failing_run(input string name);
+    bit start_held;
+    logic [17:0] done;
+    logic [17:0] failed;
+    real limit_ns;
+    wait_status(BIT_IDLE_READY, BIT_IDLE_READY, 20, {name, ": IDLE_READY before the start"});
+    test_mode = 1'b1;
+    mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+    limit_ns = $realtime + MARCH_LIMIT_NS;
+    do mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+    while (done != ALL_SRAMS && $realtime < limit_ns);
+    test_mode = 1'b0;
+    if (done != ALL_SRAMS || failed != ALL_SRAMS)
+      fail($sformatf("%s: every SRAM fails with test_mode high through the march: done 0x%05h, fail 0x%05h",
+                     name, done, failed));
+  endtask
+
+  // Each SRAM failed, so a capture gives done and fail together or neither
+  function automatic void check_together(input logic [63:0] captured, input string name);
+    logic [17:0] done;
+    logic [17:0] failed;
+    done = captured[18:1];
+    failed = captured[36:19];
+    $display("%s: start %0d done 0x%05h fail 0x%05h", name, captured[0], done, failed);
+    if (done != failed)
+      fail($sformatf("%s: fail and done never read apart: done 0x%05h, fail 0x%05h", name, done, failed));
+  endfunction
+
+  task automatic bist_results_check();
+    logic [3:0] captured_ir;
+    logic [63:0] captured;
+    bit start_held;
+    logic [17:0] done;
+    logic [17:0] failed;
+    extend_deadline(3.0e6);
+    @(posedge clk);
+    #1;
+    port_word = '0;
+    core_reset();
+    tap_ir_scan(IR_MBIST, captured_ir);
+
+    // Done under the run's own selection
+    select_change_run(1'b0);
+    select_change_run(1'b1);
+
+    // Capture straight after the scan that clears start
+    failing_run("run before start is cleared");
+    tap_step(1'b1, 1'b0, start_held);
+    tap_step(1'b0, 1'b0, start_held);
+    tap_dr_shift(MBIST_LENGTH, {45'd0, ALL_SRAMS, 1'b0}, 1'b1, captured);
+    tap_dr_shift(MBIST_LENGTH, {45'd0, ALL_SRAMS, 1'b0}, 1'b0, captured);
+    check_together(captured, "capture right after start is cleared");
+    if (captured[0]) fail("capture right after start is cleared reads start 0");
+    wait_status(BIT_BIST_ACTIVE, 32'd0, 5, "BIST_ACTIVE low once start is cleared");
+    mbist_scan(1'b0, ALL_SRAMS, start_held, done, failed);
+    if (start_held || done != 18'd0 || failed != 18'd0)
+      fail($sformatf("clearing start clears done and fail: start %0d done 0x%05h fail 0x%05h", start_held, done, failed));
+
+    // Capture in the tck period in which rst_n alone falls
+    failing_run("run before rst_n");
+    tap_step(1'b1, 1'b0, start_held);
+    tap_step(1'b0, 1'b0, start_held);
+    #30.0;
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+      end
+    join_none
+    tap_dr_shift(MBIST_LENGTH, {45'd0, ALL_SRAMS, 1'b0}, 1'b0, captured);
+    check_together(captured, "capture right after rst_n alone");
+    repeat (64) @(posedge pclk);
+    apb_write(ADDR_STATUS, BIT_BIST_REFUSED);
+    wait_status(BIT_BIST_ACTIVE | BIT_IDLE_READY, BIT_IDLE_READY, 5, "idle-ready and no BIST run after rst_n");
+    mbist_scan(1'b0, ALL_SRAMS, start_held, done, failed);
+    if (start_held || done != 18'd0 || failed != 18'd0)
+      fail($sformatf("rst_n and a cleared start leave no done or fail: start %0d done 0x%05h fail 0x%05h",
+                     start_held, done, failed));
+  endtask
+
+  // TEST-LOGIC-RESET THROUGH TMS
+  task automatic tms_reset_check();
+    logic [3:0] captured_ir;
+    bit start_held;
+    logic [17:0] done;
+    logic [17:0] failed;
+    logic [31:0] status;
+    extend_deadline(3.0e6);
+    @(posedge clk);
+    #1;
+    port_word = '0;
+    core_reset();
+    wait_status(BIT_IDLE_READY, BIT_IDLE_READY, 20, "IDLE_READY after reset");
+    tap_ir_scan(IR_MBIST, captured_ir);
+    mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+    repeat (1000) @(posedge clk);
+    apb_read(ADDR_STATUS, status);
+    if ((status & BIT_BIST_ACTIVE) == 0) fail("STATUS.BIST_ACTIVE before Test-Logic-Reset");
+
+    // Five tck edges with TMS high, then Run-Test/Idle
+    tap_reset();
+    wait_status(BIT_BIST_ACTIVE, 32'd0, 5, "Test-Logic-Reset entered through TMS aborts the run");
+
+    // Function runs again from empty rows
+    load_case("workload");
+    port_word = stim_lines[0];
+    apply_config();
+    score_reset(SCORE_PREFIX);
+    replay(stim_lines.size(), 24);
+    $display("case %s after Test-Logic-Reset: %0d events judged", case_name, events_judged);
+    if (events_judged == 0) fail("events flow after a run aborted by Test-Logic-Reset through TMS");
+    apb_write(ADDR_CTRL, 32'd1);
+
+    tap_ir_scan(IR_MBIST, captured_ir);
+    mbist_scan(1'b0, 18'd0, start_held, done, failed);
+    if (start_held || done != 18'd0 || failed != 18'd0)
+      fail($sformatf("Test-Logic-Reset through TMS clears the MBIST register: start %0d done 0x%05h fail 0x%05h",
+                     start_held, done, failed));
   endtask
 
   // TEST: MEMORY BIST ON FAULTY SRAMS
