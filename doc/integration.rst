@@ -188,6 +188,9 @@ drives ``clk``, ``pclk`` and ``tck`` together at 25 MHz, and the functional
 ports keep their budgets. In shift the reset synchronizers are bypassed, so
 each reset is timed as a test input of its own clock with 2.0 ns outside.
 
+``tdo`` is 0 outside Shift-IR and Shift-DR and has no output enable, so the
+inactive TDO state of IEEE 1149.1 must come from the chip.
+
 ``scan_en`` is held by case analysis in every sign-off mode, so
 ``make check-flat`` times its tree in shift with the case analysis lifted. On
 R34's routed block it reaches 10,214 scan flops and clock-gate enables between

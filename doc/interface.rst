@@ -81,9 +81,10 @@ last cycle.
 With ``clk`` at 117.6 MHz and ``pclk`` at 50 MHz, and the link flushed, a
 transfer has the wait states below. The count depends on the phase of the two
 clocks only where a range is given. A ``ZONE`` access that meets the
-combiner's zone read waits a cycle more in the core, and one that meets a
-BIST run waits until the march has finished. The core cycles behind these
-counts are in the specification (Register access).
+combiner's zone read waits a cycle more in the core. One that meets a BIST
+run waits in its first cycle and, when SRAM 16 or 17 is selected, until the
+top controller's march has finished. The core cycles behind these counts are
+in the specification (Register access).
 
 ===========================================  ===========
 transfer                                     wait states
@@ -134,8 +135,9 @@ port                        dir  width  meaning
 ==========================  ===  =====  ====================================
 
 The stamp ports come straight from the stamp register of
-``tae_pitch_tracker``. A configuration read returns the coefficient on ``cfg_rdata`` two
-cycles after ``cfg_sel``, and ``cfg_rdata`` holds it until the next read.
+``tae_pitch_tracker``. A configuration read returns the coefficient on
+``cfg_rdata`` two cycles after ``cfg_sel``, and ``cfg_rdata`` holds it until
+the next read's data appear.
 Coefficient indices at or above ``ceil(TAPS/2)`` read as 0 and ignore writes.
 
 Registers
@@ -219,15 +221,20 @@ The ``MBIST`` register:
 bits     Update-DR loads              Capture-DR gives
 =======  ===========================  ========================================
 0        ``start``                    ``start`` as held
-18:1     ``select``, one bit a SRAM   ``done``, one bit a SRAM
+18:1     ``select``, one bit a SRAM,  ``done``, one bit a SRAM
+         only when ``start`` rises
 36:19    ignored                      ``fail``, one bit a SRAM, where
                                       ``done`` is 1, else 0
 =======  ===========================  ========================================
 
 SRAM index ``i`` is ``4c + 2*row + bank`` for collector ``c``'s track-row
-SRAMs (0 to 15), 16 for the threshold SRAM and 17 for the event-queue SRAM. A
-SRAM's ``done`` bit is 1 once its controller has finished a run in which it was
-selected, and stays 1 until start is cleared.
+SRAMs (0 to 15), 16 for the threshold SRAM and 17 for the event-queue SRAM.
+``select`` is loaded only by an Update-DR that raises ``start`` from 0 to 1.
+It is kept while ``start`` stays 1 and after ``start`` is cleared, so an
+Update-DR that leaves ``start`` at 1 changes neither the run nor the ``done``
+bits. Test-Logic-Reset, however it is entered, clears ``start`` and
+``select``. A SRAM's ``done`` bit is 1 once its controller has finished a run
+whose selection includes it, and stays 1 until ``start`` is cleared.
 
 Where requests meet
 -------------------
@@ -239,10 +246,11 @@ Where requests meet
    * - case
      - outcome
    * - APB write to ``COEF`` while the filter runs
-     - The new value is used from some bin within 8 cycles of the write's
-       execution in the core. The bins in those cycles may use the old or
-       new value of that coefficient (order free). Set ``IDLE`` first for a
-       clean change.
+     - Bins that enter the matched filter more than 8 cycles after the
+       write's execution use the new value, and bins that left it before the
+       execution the old one. At the partition's configuration bus the
+       execution is the ``cfg_sel`` cycle. Set ``IDLE`` first for a clean
+       change.
    * - APB write to ``GAIN`` while bins flow
      - Bins that reach the gain stage from the second cycle after the
        write's execution use the new value. Earlier bins, including those
@@ -263,7 +271,8 @@ Where requests meet
      - The bit stays set.
    * - BIST start while the function runs
      - Refused, ``BIST_REFUSED`` set, no SRAM touched.
-   * - ``trst_n`` during a BIST run
+   * - Test-Logic-Reset (``trst_n``, or ``tms`` high for five ``tck``
+       edges) during a BIST run
      - The run is aborted, rows marked empty, event queue emptied.
    * - ``rst_n`` and ``presetn`` together, in any order or overlap
      - Each side resets. The link flush runs after both are released, and

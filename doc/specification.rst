@@ -85,9 +85,10 @@ Reset of one domain alone
    The TAP goes to Test-Logic-Reset, the instruction becomes IDCODE and the
    BIST data register is cleared. Because ``trst_n`` is released through the
    TAP's reset synchronizer, the TAP leaves Test-Logic-Reset only from the
-   third rising edge of ``tck`` after ``trst_n`` rises. A BIST run in progress is aborted, which
-   marks both track rows empty and empties the event queue, as a core reset
-   does. The function is otherwise not affected.
+   third rising edge of ``tck`` after ``trst_n`` rises. Test-Logic-Reset,
+   whether entered by ``trst_n`` or by ``tms`` held high for five rising edges
+   of ``tck``, clears start and select and so aborts a BIST run in progress
+   (see Memory BIST). The function is otherwise not affected.
 
 No port accepts a transfer while the logic behind it is in reset. While the
 core is in reset the samples and encoder inputs are ignored, ``evt_valid`` is
@@ -147,13 +148,15 @@ is held as ``base``, and::
 
 An update is a cycle in which the registered ``enc_spin_count`` changes or
 ``enc_spin_index`` is high. At an index, ``base`` takes the count of that cycle,
-so ``phi_enc`` is 0. At each update the tracker records ``phi_enc``, ``phi``
-and the cycle count. The step is recomputed from the latest update against
+so ``phi_enc`` is 0. At each update the tracker records the count since the
+index, ``phi`` and the cycle count. It forms ``phi_enc`` when a division that
+uses the update starts. The step is recomputed from the latest update against
 the update used by the previous computation (the reference)::
 
    d_phi = (phi_enc_latest - phi_enc_ref) mod 2^24
    err   = (phi_enc_latest - phi_at_latest), as a signed 24-bit difference
-   d_t   = cycles between the two updates (at most 65,535)
+   d_t   = cycles between the two updates, held at 65,535 when they are
+           further apart
    fast  = d_phi > 4096 * d_t
    s_new = floor((d_phi + err) / d_t), limited to 0 .. 4096,
            or to 0 .. 2^20 - 1 when fast
@@ -190,11 +193,13 @@ and again in the tracker at edge ``n``, and everything below uses the values
 of cycle ``n``.
 
 * ``phi(n) = phi(n-1) + s(n-1)``, where ``s(n-1)`` is the step held in cycle
-  ``n-1``. After reset ``phi``, ``s`` and the reference are 0, and ``r`` is
-  2^24 - 1. The first update becomes the reference. It also counts as a
-  start for the divider, but leaves ``s`` and ``r`` unchanged.
-* An update in cycle ``m`` records ``phi_enc(m)``, ``phi(m)`` and ``m``. At an
-  index ``base`` takes the count of cycle ``m`` and ``phi_enc(m)`` is 0.
+  ``n-1``. After reset ``phi``, ``s``, ``base`` and the reference are 0, and
+  ``r`` is 2^24 - 1. The first update becomes the reference. It also counts as
+  a start for the divider, but leaves ``s`` and ``r`` unchanged.
+* An update in cycle ``m`` records ``(count - base) mod 2^16`` of cycle ``m``
+  (0 at an index), ``phi(m)`` and ``m``. A division that starts in cycle ``n``
+  forms that update's ``phi_enc`` with the ``SPIN_SCALE`` of cycle ``n+1``, and
+  the reference keeps it.
 * A division starts in cycle ``n`` when no division started in cycles
   ``n-55`` to ``n-1`` and an update has occurred since the last start (in cycle
   ``n`` or before). It uses the latest recorded update, which then becomes the
@@ -212,9 +217,9 @@ Overspeed and idle
 ~~~~~~~~~~~~~~~~~~
 
 The tracker emits no crossing while the step in use came from a division
-with ``fast`` set (overspeed), while
-``CTRL.IDLE`` is set, or while a BIST run is active. ``phi`` keeps moving in all
-three cases. ``STATUS.OVERSPEED`` shows the overspeed condition live, and
+with ``fast`` set (overspeed), while ``CTRL.IDLE`` is set, or while a BIST run
+is active (see Memory BIST). ``phi`` keeps moving in all three cases.
+``STATUS.OVERSPEED`` shows the overspeed condition live, and
 ``STATUS.LOST_TRACK`` is set and held by it. The first crossing emitted after
 any cycle with overspeed, idle or an active BIST run carries ``ang_skip`` = 1,
 and so does the first one after reset.
@@ -222,10 +227,11 @@ and so does the first one after reset.
 Revolution decisions
 ~~~~~~~~~~~~~~~~~~~~
 
-At every crossing into bin 0 the tracker decides the row operation for the
-revolution that this bin starts. The radial travel is the signed 24-bit
-difference ``d`` between the registered ``enc_rad_count`` and the reference
-``rad_ref``, and ``PITCH`` is the programmed pitch in radial counts.
+At every crossing into bin 0 that the tracker emits, it decides the row
+operation for the revolution that this bin starts. The radial travel is the
+signed 24-bit difference ``d`` between the registered ``enc_rad_count`` and
+the reference ``rad_ref``. ``PITCH`` is the programmed pitch in radial counts
+and must be at least 2.
 
 ========================================  ==========  =======================
 condition                                 operation   then
@@ -271,11 +277,12 @@ coefficients ``c[k]`` (16-bit signed, Q1.15), ``k`` from 0 to
          + c[(TAPS-1)/2] * x[(TAPS-1)/2]          (odd TAPS only)
    y   = clamp((acc + 2^14) >>> 15, 0, 65535)
 
-The output carries the index of its centre bin,
-``(newest index - floor(TAPS/2)) mod 4096``, so defect coordinates do not
-depend on ``TAPS`` or on the bin rate. The filter counts the bins since the
-last ``ang_skip``, reset or BIST run, and marks an output ``fresh`` when all
-``TAPS`` taps come from those bins.
+The output carries the bin index ``(newest index - floor(TAPS/2)) mod 4096``,
+so defect coordinates do not depend on the bin rate. For odd ``TAPS`` this is
+the centre bin. For even ``TAPS`` this index lies half a bin before the
+centre. The filter counts the bins since the last ``ang_skip``, reset or BIST
+run, the bin that carries ``ang_skip`` included, and marks an output
+``fresh`` when all ``TAPS`` taps come from those bins.
 
 Track merge
 ~~~~~~~~~~~
@@ -396,7 +403,8 @@ bits     field             meaning
 47:36    ``start``         first bin of the run
 35:23    ``length``        bins in the run, 1 to 4,096
 22:7     ``peak``          largest scaled value above threshold in the run
-6:3      ``mask``          collectors above threshold anywhere in the run
+6:3      ``mask``          collectors above threshold anywhere in the run,
+                           bit 3 + c for collector c
 2:1      ``peak_col``      collector of the first occurrence of ``peak``
                            (lowest index within a bin)
 0        ``cut``           the run ended at bin 4,095 or at a gap
@@ -428,16 +436,20 @@ SRAM is not cleared at reset, so software writes every ``ZONE`` word that its
 tracks use before it clears ``IDLE``. Events already
 queued are still offered. ``STATUS.IDLE_READY`` is high when ``IDLE`` is set,
 no crossing has been emitted for 32 cycles, the combiner is empty and the
-event queue is empty with ``evt_valid`` low. Clearing ``IDLE`` makes the next
-crossing carry ``ang_skip``.
+event queue is empty with ``evt_valid`` low. A run of above-threshold bins
+held open by an interrupted track does not count, and its event is sent at
+the first bin after the gap, across a BIST run too. Clearing ``IDLE`` makes
+the next crossing carry ``ang_skip``.
 
 A write to ``SNAPSHOT`` captures the free-running cycle counter and the four
-per-collector bin counters at the same edge. A bin counter counts the finished
-bins that its collector delivers to the combiner. It counts a bin at the
-second edge after the cycle in which the bin is delivered, because the valid
-flag is registered beside the counter first: it comes from a partition up to
-1.3 mm away, and with the 32-bit increment in the same cycle that path missed
-setup by 0.74 ns after the clock tree (run R24).
+per-collector bin counters at the same edge. The cycle counter is 0 in the
+first cycle after the core leaves reset and counts every cycle. A bin counter
+counts the finished bins that its collector delivers to the combiner. It
+counts a bin at the second edge after the cycle in which the bin is
+delivered, because the valid flag is registered beside the counter first: it
+comes from a partition up to 1.3 mm away, and with the 32-bit increment in
+the same cycle that path missed setup by 0.74 ns after the clock tree (run
+R24).
 
 Partition registers (the filter coefficients) sit behind a 16-bit
 configuration bus from the core register block.
@@ -464,10 +476,11 @@ address not decoded                 ``k+1``, with an error
 
 A write to ``ID`` .. ``STEP`` takes effect at edge ``k+1``. ``g`` is the
 cycle in which the combiner grants a ``ZONE`` access to the SRAM, ``k+1`` at
-the earliest. The grant waits a cycle for the combiner's own zone read, and
-it waits from the first cycle of a BIST run until the march has finished. A
-``ZONE`` write reaches the SRAM at edge ``g+2``, and a read takes the word
-that the SRAM reads at that edge.
+the earliest. The grant waits a cycle for the combiner's own zone read. It
+also waits in the first cycle of a BIST run and, when SRAM 16 or 17 is
+selected, until the top controller's march has finished. A ``ZONE`` write
+reaches the SRAM at edge ``g+2``, and a read takes the word that the SRAM
+reads at that edge.
 
 Test
 ----
@@ -527,16 +540,25 @@ with data 0 for all zeros and all ones for 1, and every bit mask set.
 * A run starts when the synchronized start rises while ``STATUS.IDLE_READY``
   is high. A start that rises while it is low is refused, sets
   ``STATUS.BIST_REFUSED``, and needs start to be cleared and set again.
-* While a run is active the tracker emits no crossing.
-* A run, or one aborted by clearing start or by ``trst_n``, marks the rows
-  empty, puts the merges in resync and empties the event queue.
+  ``IDLE_READY`` is low for the first 32 cycles after reset, so a start held
+  through ``rst_n`` alone is refused and sets ``BIST_REFUSED``.
+* A BIST run is active from its accepted start until start is cleared, as
+  ``STATUS.BIST_ACTIVE`` shows. While it is active the tracker emits no
+  crossing.
+* A run, or one aborted by clearing start or by Test-Logic-Reset however it
+  is entered (see Reset of one domain alone), marks the rows empty, puts the
+  merges in resync and empties the event queue.
 * A complete run leaves every selected SRAM holding zeros, so ``ZONE`` words
   read 0 after a run until they are written.
 * A controller sets a SRAM's fail bit at the first miscompare and holds it. It
   raises done at least one cycle after its last compare. Start and done cross
-  between ``tck`` and ``clk`` through synchronizers. Fail is captured into the
-  data register only where the synchronized done is high, so fail and done
-  are never read apart. Clearing start clears done and fail.
+  between ``tck`` and ``clk`` through synchronizers. The TAP takes each SRAM's
+  fail bit into a ``tck`` register at the edge at which its controller's
+  synchronized done rises, and holds it while that done stays high. A capture
+  therefore reads each SRAM's done together with its fail, also in the two
+  ``tck`` edges after start is cleared or after ``rst_n`` alone, in which the
+  synchronized done lags the cleared one. Clearing start, or ``rst_n``, clears
+  done and fail.
 
 Floorplan
 ---------
