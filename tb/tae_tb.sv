@@ -881,6 +881,20 @@ module tae_tb;
     end
   endtask
 
+  // Flat samples on every collector at one bin a cycle, events logged
+  task automatic bins_every_cycle();
+    for (int c = 0; c < 4; c++) apb_write(ADDR_COEF + 12'(32 * c), 32'h4000);
+    apb_write(ADDR_CTRL, 32'd0);
+    score_reset(SCORE_OFF);
+    event_log.delete();
+    logging = 1'b1;
+    @(posedge clk);
+    #1;
+    port_word[127:64] = {4{16'd1000}};
+    port_word[63:60] = 4'hF;
+    start_encoder();
+  endtask
+
   task automatic zone_priority_check();
     logic [31:0] track;
     int launch;
@@ -893,17 +907,7 @@ module tae_tb;
     apb_write(ADDR_ZONE_SHIFT, 32'd4);
     apb_write(ADDR_ZONE, 32'hFFFF_FFFF);
     apb_write(ADDR_ZONE + 12'h4, 32'h0000_0000);
-    for (int c = 0; c < 4; c++) apb_write(ADDR_COEF + 12'(32 * c), 32'h4000);
-    apb_write(ADDR_CTRL, 32'd0);
-    score_reset(SCORE_OFF);
-    event_log.delete();
-    logging = 1'b1;
-
-    @(posedge clk);
-    #1;
-    port_word[127:64] = {4{16'd1000}};
-    port_word[63:60] = 4'hF;
-    start_encoder();
+    bins_every_cycle();
 
     // Lock, then one write a revolution
     repeat (2 * REVOLUTION_CYCLES) @(posedge clk);
@@ -1732,16 +1736,7 @@ module tae_tb;
     apb_write(ADDR_SPIN_SCALE, 32'h4_0000);
     apb_write(ADDR_PITCH, 32'h1000);
     gap_zones();
-    for (int c = 0; c < 4; c++) apb_write(ADDR_COEF + 12'(32 * c), 32'h4000);
-    apb_write(ADDR_CTRL, 32'd0);
-    score_reset(SCORE_OFF);
-    event_log.delete();
-    logging = 1'b1;
-    @(posedge clk);
-    #1;
-    port_word[127:64] = {4{16'd1000}};
-    port_word[63:60] = 4'hF;
-    start_encoder();
+    bins_every_cycle();
 
     // IDLE near bin 797 of the track after a whole one
     wait_whole_track(0, 6, whole);
