@@ -25,6 +25,14 @@ checkout with an empty `build/` (run R35, record
 [runs/r35_release.rst](runs/r35_release.rst), 4 h 52 min). The design is
 not signed off: the partition is, the top is not.
 
+Since release 1.0 the top's RTL carries five mends, each with a check in the
+testbench: the words of the bridge's clock-crossing FIFOs have no reset, a
+BIST run keeps a run that an idle track holds open, and the TAP keeps the
+run's selection, holds each fail bit with its done bit and clears start in
+Test-Logic-Reset however it is entered. The partition's RTL is unchanged.
+The figures below are release 1.0's, built before the mends; the top has
+not yet been laid out and signed off with them.
+
 - `tae_collector`: `SIGNOFF PASS tae_collector: 29 passed`, and
   `--release` passes too. Setup +0.030 ns, hold +0.085 ns, DRC, LVS,
   antenna, IR drop 0.074%, gate-level simulation, mutants 27 of 30.
