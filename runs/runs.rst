@@ -56,6 +56,8 @@ R33    (f)       mocoa_tae        routed (f)    -0.082     -0.082     +0.083    
 R34    423f230   mocoa_tae        routed (f)    +0.221     0.000      +0.083     5         39   0.620
 R35    db6e220   tae_collector    release (g)   +0.030     0.000      +0.085     -         0    0.239
 R35    db6e220   mocoa_tae        release (g)   +0.221     0.000      +0.083     5         39   0.620
+R36    772cdef   tae_collector    routed (h)    +0.030     0.000      +0.085     -         0    0.239
+R36    772cdef   mocoa_tae        global route  -1.626     -7.033     +0.064     25        -    -
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -67,7 +69,7 @@ Records: ``r01_taps.rst`` (filter size against the cell budget),
 ``r18_rebuild_and_top_signoff.rst``, ``r19_fill_and_top_drc.rst``,
 ``r20_top_grt_trials.rst``, ``r21_pins_outline_and_long_wires.rst``,
 ``r29_clock_taps_and_channels.rst``, ``r32_incremental_eco.rst``,
-``r35_release.rst``.
+``r35_release.rst``, ``r36_top_mends.rst``.
 
 RTL freeze is declared on the RTL of commit ``49c54e3``, which R09 and R10
 were built from. A later RTL change needs a reason from a report, a review or
@@ -181,3 +183,10 @@ mutants and the density windows over the notch, and every project check
 passes but ``check-layout`` (the top's utilization, 50.2%). Its databases
 are byte-identical to R26p's and R34's, so its rows repeat theirs
 (overflow from those runs' global routes).
+
+(h) R36 (record ``r36_top_mends.rst``) is ``make signoff`` at ``772cdef``,
+the top's RTL with five mends, in the project's checkout with an empty
+``build/``. The partition's row is sign-off's (``SIGNOFF PASS``, and
+``--release`` passes), equal to R35's. The top's row is its global route.
+Its first detailed route ended with 0 violations after 7,134 s, and the
+run was stopped in the ECO stage, so the top has no sign-off row.

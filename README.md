@@ -30,8 +30,13 @@ testbench: the words of the bridge's clock-crossing FIFOs have no reset, a
 BIST run keeps a run that an idle track holds open, and the TAP keeps the
 run's selection, holds each fail bit with its done bit and clears start in
 Test-Logic-Reset however it is entered. The partition's RTL is unchanged.
-The figures below are release 1.0's, built before the mends; the top has
-not yet been laid out and signed off with them.
+The figures below are release 1.0's, built before the mends. Run R36
+(record [runs/r36_top_mends.rst](runs/r36_top_mends.rst)) builds the
+mended RTL at `772cdef`: the partition passes sign-off again, with the same
+figures, and `--release`; the top's layout was stopped in its ECO stage
+(`5_3_eco`), after a first detailed route with 0 violations, so the mended
+top is neither laid out to GDS nor signed off. Every ECO stage of R35's flow
+runs again in R36, so no earlier ECO script or patch is set aside.
 
 - `tae_collector`: `SIGNOFF PASS tae_collector: 29 passed`, and
   `--release` passes too. Setup +0.030 ns, hold +0.085 ns, DRC, LVS,
