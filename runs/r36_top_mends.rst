@@ -92,13 +92,17 @@ clock tree
                               +0.064 ns, 25 gcells over capacity
 ``5_2_drt``       7,134 s     0 router violations, no antenna net over
                               the ratio
-``5_3_eco``       stopped     first route: setup -0.720 ns (TNS -2.591
-                  after       ns), hold +0.079 ns, 18 pins over slew and
-                  about 2 h   18 over capacitance. Round 1 repairs to
-                              +0.109 ns on its estimates, then routes to
-                              -0.310 ns on one endpoint, with 0 router
-                              violations. Round 2 repairs to +0.110 ns,
-                              and its route was running at the stop.
+``5_3_eco``       4,951 s     first route: setup -0.720 ns (TNS -2.591
+                              ns), hold +0.079 ns, 18 pins over slew and
+                              18 over capacitance. Round 1 repairs to
+                              +0.109 ns on its estimates and routes to
+                              -0.310 ns on one endpoint. Round 2 repairs
+                              to +0.110 ns and routes to -0.119 ns on one
+                              endpoint, hold +0.068 ns, no pin over slew
+                              or capacitance, 0 router violations, no
+                              antenna net over the ratio
+``5_4_eco``       stopped     the last round, repairing setup to a 0.2 ns
+                              margin, was running at the stop
 ================  ==========  ==========================================
 
 The worst paths of the global route are in func from the last register of
@@ -110,10 +114,11 @@ buffers these nets, as it did R30's nets to the west-edge pins.
 The detailed route took twice R35's time. It held 2 violations from about
 the 20th iteration to the 48th, then ended at 0. The ECO's first
 incremental route held 2 violations from its early iterations to past the
-57th, and also ended at 0. Round 1 changed 305 cells, resized 19 and
-routed 129 nets again, with the 1,145 extended-end wires. The first round's
-course is R32's (-0.170 ns after its second route), which the last round of
-``5_4_eco`` then closed to +0.221 ns in R34.
+57th, and also ended at 0. Round 1 added 305 cells, resized 19 and routed
+129 nets again, with the 1,145 extended-end wires; round 2 added 66 and
+routed 34 again. The stage ends nearer closure than R32's (-0.170 ns after
+its second route), which the last round of ``5_4_eco`` then closed to
++0.221 ns in R34.
 
 The routed top before the ECO (``5_2_drt``), drawn by ``top_image.tcl``, is
 ``img/r36_top_route.png``.
@@ -121,9 +126,9 @@ The routed top before the ECO (``5_2_drt``), drawn by ``top_image.tcl``, is
 What is not done
 ----------------
 
-The run was stopped during round 2's route of ``5_3_eco``, since the top's
-remaining stages and its sign-off (about 2 h more at R35's pace) did not fit
-the time available. So ``5_4_eco``, ``6_final``, the top's GDS, its sign-off
+The run was stopped in ``5_4_eco``, since the top's remaining stages and
+its sign-off (about 1 h 20 min more at R35's pace) did not fit the time
+available. So ``5_4_eco``, ``6_final``, the top's GDS, its sign-off
 and the project's checks on the mended top were not run, and ``make
 signoff`` gave no verdict for the top. The top's bench, coverage and mutants
 on the mended RTL were run (17 of 17, 10 of 10, 23 of 30 with 20 of 20 in
