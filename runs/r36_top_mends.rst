@@ -101,8 +101,11 @@ clock tree
                               endpoint, hold +0.068 ns, no pin over slew
                               or capacitance, 0 router violations, no
                               antenna net over the ratio
-``5_4_eco``       stopped     the last round, repairing setup to a 0.2 ns
-                              margin, was running at the stop
+``5_4_eco``       1,329 s     the last round buffers two ``nand3_1``
+                              gates and repairs to +0.212 ns, then routes
+                              to +0.211 ns, hold +0.069 ns, 0 router
+                              violations (the flow's extraction)
+``6_final``       stopped     was running at the stop
 ================  ==========  ==========================================
 
 The worst paths of the global route are in func from the last register of
@@ -126,9 +129,9 @@ The routed top before the ECO (``5_2_drt``), drawn by ``top_image.tcl``, is
 What is not done
 ----------------
 
-The run was stopped in ``5_4_eco``, since the top's remaining stages and
-its sign-off (about 1 h 20 min more at R35's pace) did not fit the time
-available. So ``5_4_eco``, ``6_final``, the top's GDS, its sign-off
+The run was stopped in ``6_final``, since the top's GDS and its sign-off
+(about 1 h more at R35's pace) did not fit the time available. So
+``6_final``, the top's GDS, its sign-off
 and the project's checks on the mended top were not run, and ``make
 signoff`` gave no verdict for the top. The top's bench, coverage and mutants
 on the mended RTL were run (17 of 17, 10 of 10, 23 of 30 with 20 of 20 in

@@ -190,5 +190,5 @@ the top's RTL with five mends, in the project's checkout with an empty
 ``--release`` passes), equal to R35's. The top's row is its global route.
 Its first detailed route ended with 0 violations after 7,134 s, and the
 ECO stage ``5_3_eco`` routed to -0.119 ns on one endpoint with 0 router
-violations (the flow's extraction). The run was stopped in ``5_4_eco``, so
-the top has no sign-off row.
+violations, and ``5_4_eco`` to +0.211 ns (the flow's extraction). The run
+was stopped in ``6_final``, so the top has no sign-off row.
