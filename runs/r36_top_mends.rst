@@ -105,7 +105,7 @@ clock tree
                               gates and repairs to +0.212 ns, then routes
                               to +0.211 ns, hold +0.069 ns, 0 router
                               violations (the flow's extraction)
-``6_final``       stopped     was running at the stop
+``6_final``       152 s       finished; the GDS stream was stopped
 ================  ==========  ==========================================
 
 The worst paths of the global route are in func from the last register of
@@ -129,9 +129,10 @@ The routed top before the ECO (``5_2_drt``), drawn by ``top_image.tcl``, is
 What is not done
 ----------------
 
-The run was stopped in ``6_final``, since the top's GDS and its sign-off
-(about 1 h more at R35's pace) did not fit the time available. So
-``6_final``, the top's GDS, its sign-off
+The run was stopped while it wrote the top's GDS, since the GDS and the
+top's sign-off (about 1 h more at R35's pace) did not fit the time
+available, and the part-written GDS was deleted. So the top's GDS, its
+sign-off
 and the project's checks on the mended top were not run, and ``make
 signoff`` gave no verdict for the top. The top's bench, coverage and mutants
 on the mended RTL were run (17 of 17, 10 of 10, 23 of 30 with 20 of 20 in

@@ -191,4 +191,4 @@ the top's RTL with five mends, in the project's checkout with an empty
 Its first detailed route ended with 0 violations after 7,134 s, and the
 ECO stage ``5_3_eco`` routed to -0.119 ns on one endpoint with 0 router
 violations, and ``5_4_eco`` to +0.211 ns (the flow's extraction). The run
-was stopped in ``6_final``, so the top has no sign-off row.
+was stopped while it wrote the top's GDS, so the top has no sign-off row.

@@ -35,8 +35,8 @@ The figures below are release 1.0's, built before the mends. Run R36
 mended RTL at `772cdef`: the partition passes sign-off again, with the same
 figures, and `--release`. The top's ECO stage `5_3_eco` ended at
 -0.119 ns on one endpoint and the last round `5_4_eco` at +0.211 ns, both
-with 0 router violations (the flow's extraction). The run was stopped in
-`6_final`, so the mended top is neither laid out to GDS nor signed off. Every ECO stage of R35's flow
+with 0 router violations (the flow's extraction). The run was stopped while
+it wrote the top's GDS, so the mended top has no GDS and is not signed off. Every ECO stage of R35's flow
 runs again in R36, so no earlier ECO script or patch is set aside.
 
 - `tae_collector`: `SIGNOFF PASS tae_collector: 29 passed`, and
