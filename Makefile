@@ -52,7 +52,8 @@ SIGNOFF_DIR = build/signoff
 # Without swap, run the top's DRC alone afterwards: make signoff-top-drc.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 4
-SIGNOFF_CHECKS = check-scan check-xreset check-bist check-flat check-layout check-offgrid check-ir check-window-density
+SIGNOFF_CHECKS = check-scan check-xreset check-bist check-flat check-layout check-offgrid check-ir check-window-density \
+	check-antenna-strict
 SIGNOFF_CHECK_VARS = FLAT_PARASITICS=signoff
 
 signoff:

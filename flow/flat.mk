@@ -29,6 +29,7 @@ endif
 ifeq ($(FLAT_PARASITICS),signoff)
 FLAT_SPEF_KEY_slow = slow_1p08V_125C
 FLAT_SPEF_KEY_fast = fast_1p32V_m40C
+FLAT_SPEF_KEY_typ = typ_1p20V_25C
 FLAT_TOP_SPEF = build/signoff/mocoa_tae/parasitics/%.spef
 FLAT_PARTITION_SPEF = build/signoff/tae_collector/parasitics/%.spef
 endif
@@ -43,19 +44,22 @@ FLAT_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLAT_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 FLAT_CELL_VIEW_slow = slow_1p08V_125C
 FLAT_CELL_VIEW_fast = fast_1p32V_m40C
+FLAT_CELL_VIEW_typ = typ_1p20V_25C
 FLAT_SRAM_VIEW_slow = slow_1p08V_125C
 FLAT_SRAM_VIEW_fast = fast_1p32V_m55C
+FLAT_SRAM_VIEW_typ = typ_1p20V_25C
 flat_spef_key = $(or $(FLAT_SPEF_KEY_$(1)),$(1))
 flat_libs = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_$(FLAT_CELL_VIEW_$(1)).lib \
 	$(foreach sram,$(FLAT_SRAMS),$(FLAT_SRAM_DIR)/lib/$(sram)_$(FLAT_SRAM_VIEW_$(1)).lib)
 
-.PHONY: check-flat check-flat-fault check-flat-scan-fault flat-dev
+.PHONY: check-flat check-flat-fault check-flat-scan-fault flat-dev clock-insertion
 
 # RUNS
 # Arguments: mode, corner. The script exits with 2 on a timing or annotation
 # failure. Any other failure to finish is an error of the run.
 define flat_run
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call flat_libs,$(2))" $(if $(FLAT_SDC_EXTRA),FLAT_SDC_EXTRA=$(FLAT_SDC_EXTRA)) \
+	$(if $(FLAT_ARRIVALS),FLAT_ARRIVALS=$(FLAT_ARRIVALS)) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$(call flat_spef_key,$(2)),$(FLAT_TOP_SPEF)) \
 	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(subst %,$(call flat_spef_key,$(2)),$(FLAT_PARTITION_SPEF)) \
 	FLAT_REPORT=$(FLAT_OUT)/$(1)_$(2).rpt FLAT_SUMMARY=$(FLAT_OUT)/summary.txt \
@@ -127,3 +131,20 @@ check-flat-scan-fault: $(FLAT_INPUTS)
 		FLAT_SDC_EXTRA=$(CURDIR)/$(FLAT_FAULT)/scan_en.sdc > $(FLAT_FAULT)/scan_check.log 2>&1
 	grep -E '^flat shift slow setup: .*FAIL.*scan_en setup slack -' $(FLAT_FAULT)/scan_check.log
 	@echo "check-flat fails on the planted scan_en budget"
+
+# CLOCK INSERTION
+# The clock arrivals of the integration notes (Clocks): check-flat's func runs
+# at each corner with FLAT_ARRIVALS set, with sign-off's extraction as make
+# signoff reads it. Their timing verdicts are check-flat's and are not judged
+# here; a run that writes no arrivals fails.
+FLAT_INSERTION = $(FLAT_DIR)/insertion
+
+clock-insertion:
+	@mkdir -p $(FLAT_INSERTION)
+	@rm -f $(FLAT_INSERTION)/arrivals.txt
+	-@$(MAKE) --no-print-directory check-flat FLAT_OUT=$(FLAT_INSERTION) FLAT_MODES=func FLAT_CORNERS="slow typ fast" \
+		FLAT_PARASITICS=signoff FLAT_ARRIVALS=$(CURDIR)/$(FLAT_INSERTION)/arrivals.txt > $(FLAT_INSERTION)/check.log 2>&1
+	@test -f $(FLAT_INSERTION)/arrivals.txt || { echo "FAIL no arrivals written"; tail -5 $(FLAT_INSERTION)/check.log; exit 1; }
+	@cat $(FLAT_INSERTION)/arrivals.txt
+	@test $$(grep -c ' registers ' $(FLAT_INSERTION)/arrivals.txt) -eq 9 && test $$(grep -c ' clk pin ' $(FLAT_INSERTION)/arrivals.txt) -eq 12 \
+		|| { echo "FAIL arrivals missing for a corner"; exit 1; }

@@ -1,6 +1,6 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set side [dict get {slow max fast min} $corner]
+set side [dict get {slow max typ max fast min} $corner]
 set check [dict get {max setup min hold} $side]
 set started [clock seconds]
 set failures {}
@@ -71,6 +71,41 @@ if {[info exists ::env(FLAT_SDC_EXTRA)]} {
     read_checked $::env(FLAT_SDC_EXTRA) {read_sdc $::env(FLAT_SDC_EXTRA)}
 }
 set_propagated_clock [all_clocks]
+
+# CLOCK ARRIVALS
+# With FLAT_ARRIVALS set, the propagated arrival of each clock's rising edge
+# at the clock pins of the top's own registers, at its SRAMs' clock pins, and
+# at the first cell inside each partition on its clk pin, is appended to that
+# file for the integration notes. It judges nothing.
+if {[info exists ::env(FLAT_ARRIVALS)]} {
+    set out [open $::env(FLAT_ARRIVALS) a]
+    foreach clock {clk pclk tck} {
+        set values {}
+        foreach pin [all_registers -rise_clock $clock -clock_pins] {
+            if {[llength [split [get_full_name $pin] /]] != 2} continue
+            set arrival [get_property $pin arrival_${side}_rise]
+            if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                puts $out "$corner $clock SRAM [get_full_name $pin] [ns $arrival]"
+                continue
+            }
+            lappend values $arrival
+        }
+        if {![llength $values]} {
+            error "no register of $clock at the top"
+        }
+        set values [lsort -real $values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $out "$corner $clock registers [llength $values] mean [ns $mean] min [ns [lindex $values 0]] max [ns [lindex $values end]]"
+    }
+    foreach instance $partitions {
+        set loads [get_pins -of_objects [get_nets $instance/clk] -filter "direction == input"]
+        if {[llength $loads] != 1} {
+            error "expected one cell on $instance/clk, found [llength $loads]"
+        }
+        puts $out "$corner clk pin $instance/clk [ns [get_property $loads arrival_${side}_rise]] at [get_full_name $loads]"
+    }
+    close $out
+}
 
 # SLACK
 set worst [sta::worst_slack -$side]

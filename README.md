@@ -117,10 +117,11 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make check-scan`, `make check-xreset`, `make check-bist`, `make check-flat`, `make check-layout`, `make check-offgrid` | scan shift through every chain; four-state reset simulation; memory BIST through the TAP on the final netlists; flat timing across the hierarchy; utilization, channels, spares and decap on the routed databases; Metal1 pin shapes off the 5 nm grid in both levels' GDS, allowed only inside the kit's SRAMs |
 | `make check-window-density` | the density windows that the notch cuts, each judged over its part inside the L outline against the kit's windowed rules |
+| `make check-antenna-strict` | both levels' GDS through a copy of the kit's antenna deck that credits no driver joined only by a higher metal (sign-off's closing notes, ihp-sg13g2); a net passes up to a cumulative ratio of 220 |
 | `make check-ir` | the static IR drop of both levels added, from each level's sign-off run, scaled to 1.25 times peak power, against 2% |
-| `make pin-spans`, `make top-overview` | each port group's edge, layers and span on the routed top, for the integration notes; the small picture of the merged top's GDS |
+| `make pin-spans`, `make top-overview`, `make clock-insertion` | each port group's edge, layers and span on the routed top, for the integration notes; the small picture of the merged top's GDS; the clocks' arrivals at the top's registers and the partitions' clock pins at each corner, from sign-off's extraction |
 | `make handoff` | both levels' GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each mode in `build/handoff`, with a manifest |
-| `make check-floorplan-fault`, `make collector-ci-faults`, `make check-scan-fault`, `make check-xreset-fault`, `make check-bist-fault`, `make check-flat-fault`, `make check-flat-scan-fault`, `make check-layout-fault`, `make check-offgrid-fault`, `make check-ir-fault`, `make check-window-density-fault`, `make check-corridor-fault`, `make collector-abstract-fault`, `make pin-spans-fault` | show those checks failing on planted faults |
+| `make check-floorplan-fault`, `make collector-ci-faults`, `make check-scan-fault`, `make check-xreset-fault`, `make check-bist-fault`, `make check-flat-fault`, `make check-flat-scan-fault`, `make check-layout-fault`, `make check-offgrid-fault`, `make check-ir-fault`, `make check-window-density-fault`, `make check-antenna-strict-fault`, `make check-corridor-fault`, `make collector-abstract-fault`, `make pin-spans-fault` | show those checks failing on planted faults |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` (`--check` compares them) |
 
 `.ci/run` installs what the checks need and calls `make ci`, which runs its
