@@ -58,6 +58,8 @@ R35    db6e220   tae_collector    release (g)   +0.030     0.000      +0.085    
 R35    db6e220   mocoa_tae        release (g)   +0.221     0.000      +0.083     5         39   0.620
 R36    772cdef   tae_collector    routed (h)    +0.030     0.000      +0.085     -         0    0.239
 R36    772cdef   mocoa_tae        global route  -1.626     -7.033     +0.064     25        -    -
+R37    e7cd8f6   tae_collector    release (i)   +0.030     0.000      +0.085     -         0    0.239
+R37    e7cd8f6   mocoa_tae        release (i)   +0.211     0.000      +0.078     25        40   0.629
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -192,3 +194,12 @@ Its first detailed route ended with 0 violations after 7,134 s, and the
 ECO stage ``5_3_eco`` routed to -0.119 ns on one endpoint with 0 router
 violations, and ``5_4_eco`` to +0.211 ns (the flow's extraction). The run
 was stopped while it wrote the top's GDS, so the top has no sign-off row.
+
+(i) R37 (record ``r37_top_signoff.rst``) is ``make signoff`` at ``e7cd8f6``
+on R36's build folder; ``e7cd8f6`` changes only documents, so every stage
+was current and the run began with the top's GDS. R36 and R37 together are
+release 1.1. The partition gives ``SIGNOFF PASS`` with R35's figures. The
+top's ``make signoff`` run failed only the record check, on the endpoints
+under exceptions (739 against 757); a second run with ``--record`` renewed
+``runs/signoff.csv``. The top is open on mutants (23 of 30) and the density
+windows over the notch (40 markers). Overflow is R36's global route.

@@ -11,7 +11,7 @@ thresholds them against a 256x32 SRAM of radial-zone thresholds and queues
 64-bit defect events in a 256x64 SRAM. Control is APB on its own clock, and an
 IEEE 1149.1 TAP runs memory BIST on all 18 SRAMs.
 
-![the merged top's filled GDS with its four partitions, release 1.0 (run R35; Metal2 to TopMetal1, fill hidden)](runs/img/r35_top_gds.png)
+![the merged top's filled GDS with its four partitions, release 1.1 (run R37; Metal2 to TopMetal1, fill hidden)](runs/img/r37_top_gds.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -20,55 +20,64 @@ and their records are in [runs/](runs/).
 
 ## Status
 
-Release 1.0 is commit `db6e220`, built by one `make signoff` from a clean
-checkout with an empty `build/` (run R35, record
-[runs/r35_release.rst](runs/r35_release.rst), 4 h 52 min). The design is
-not signed off: the partition is, the top is not.
+Release 1.1 is commit `e7cd8f6`, built by `make signoff` from an empty
+`build/` in two runs: R36 at `772cdef` built both levels up to the top's
+`6_final` and was stopped there, and R37 at `e7cd8f6`, which changes only
+documents, found every stage current and made the top's GDS, both sign-off
+runs and the project's checks (records
+[runs/r36_top_mends.rst](runs/r36_top_mends.rst) and
+[runs/r37_top_signoff.rst](runs/r37_top_signoff.rst)). The design is not
+signed off: the partition is, the top is not. Later commits add the checks
+`check-antenna-strict` and `clock-insertion` and change no input of the
+flow.
 
-Since release 1.0 the top's RTL carries five mends, each with a check in the
+Release 1.1 carries five mends of the top's RTL, each with a check in the
 testbench: the words of the bridge's clock-crossing FIFOs have no reset, a
 BIST run keeps a run that an idle track holds open, and the TAP keeps the
 run's selection, holds each fail bit with its done bit and clears start in
-Test-Logic-Reset however it is entered. The partition's RTL is unchanged.
-The figures below are release 1.0's, built before the mends. Run R36
-(record [runs/r36_top_mends.rst](runs/r36_top_mends.rst)) builds the
-mended RTL at `772cdef`: the partition passes sign-off again, with the same
-figures, and `--release`. The top's ECO stage `5_3_eco` ended at
--0.119 ns on one endpoint and the last round `5_4_eco` at +0.211 ns, both
-with 0 router violations (the flow's extraction). The run was stopped while
-it wrote the top's GDS, so the mended top has no GDS and is not signed off. Every ECO stage of R35's flow
-runs again in R36, so no earlier ECO script or patch is set aside.
+Test-Logic-Reset however it is entered. The partition's RTL is unchanged
+since release 1.0 (`db6e220`, run R35). Every ECO stage of the top's flow
+ran again on the mended RTL, so no earlier ECO script or patch is set
+aside.
 
-- `tae_collector`: `SIGNOFF PASS tae_collector: 29 passed`, and
-  `--release` passes too. Setup +0.030 ns, hold +0.085 ns, DRC, LVS,
-  antenna, IR drop 0.074%, gate-level simulation, mutants 27 of 30.
+- `tae_collector`: `SIGNOFF PASS tae_collector: 30 passed` (R36 and R37),
+  and `--release` passes too (R36). Setup +0.030 ns, hold +0.085 ns, DRC,
+  LVS, antenna, IR drop 0.074%, gate-level simulation, mutants 27 of 30.
 - `mocoa_tae`: `SIGNOFF OPEN mocoa_tae (not signed off): 28 passed; open:
-  mutants, drc`. Setup +0.221 ns and hold +0.083 ns in every mode and
-  corner, slew and capacitance, routing (0 router violations), LVS,
-  antenna, crossings, equivalence, the power grid, IR drop, clocks (port
-  skew and clock-pin slew), gate-level simulation, bench, coverage and the
-  record check pass. `--release` was not run at the top, since it is open.
+  mutants, drc` (R37). Setup +0.211 ns and hold +0.078 ns in every
+  mode and corner, slew and capacitance, routing (0 router violations),
+  LVS, antenna, crossings, equivalence, the power grid, IR drop, clocks
+  (port skew and clock-pin slew), gate-level simulation, bench and coverage
+  pass. In R37's `make signoff` the record check failed on one figure, the
+  endpoints under exceptions (739 against release 1.0's 757); a second run
+  of the same GDS with `--record` renewed `runs/signoff.csv`. `--release`
+  was not run at the top, since it is open.
 - The project's checks: `check-scan`, `check-xreset`, `check-bist`,
   `check-flat`, `check-offgrid`, `check-ir` and `check-window-density` pass;
-  `check-layout` fails on the top's utilization.
+  `check-layout` fails on the top's utilization, and `check-antenna-strict`
+  on two SRAM inputs.
 
-Open, each after the attempts recorded in [signoff/pending](signoff/pending):
-- Mutants at the top: 24 of 30 (80% against 85%). The six survivors need
-  partition streams that arrive apart, a pointer gap that the APB link never
-  makes, or are equivalent.
-- Utilization of the top: 50.2% against 52%. The upper channel takes
+Open, each after the attempts recorded in [signoff/pending](signoff/pending)
+or in the run records:
+- Mutants at the top: 23 of 30 (76.7% against 85%). The seven survivors
+  need partition streams that arrive apart, a pointer gap that the APB link
+  never makes, or are equivalent.
+- Utilization of the top: 51.0% against 52%. The upper channel takes
   buffers and spares, so it counts as free core; narrowing the outline to
   52.5% (R31) overflowed 147 gcells at global route.
-- DRC at the top: only the 39 density markers in the 800 um windows over
+- DRC at the top: only the 40 density markers in the 800 um windows over
   the notch, which the kit's deck divides by the whole window, notch
   included (`tool:` rows; `make check-window-density` stands in and passes).
+- Antenna, read strictly: a copy of the kit's deck that credits no driver
+  joined only by a higher metal (sign-off's closing notes, ihp-sg13g2)
+  finds an SRAM input in the partition at a ratio of 232.9 and one at the
+  top's threshold SRAM at 239.9, against 200 and the 220 that those notes
+  let stand. Sign-off's antenna check passes at both levels. A diode beside
+  each SRAM input with a distant driver is the mend; it changes both
+  layouts and is not in release 1.1.
 
-R35's databases are byte-identical to those of R26p (the partition) and
-R34 (the top: R30's first detailed route, the incremental ECO of R32 and
-the last ECO round of R34, records `r32_incremental_eco.rst` and
-`r29_clock_taps_and_channels.rst`), so each figure below that names R34 or
-R26p is also R35's. `make handoff` on the release build gathers all 26
-views of both levels with their manifest.
+`make handoff` on the release build gathers all 26 views of both levels
+with their manifest.
 
 The RTL changed after freeze only where reports called for it: the
 partition's latency assertions (runs.rst) and the four registered long wires
@@ -80,22 +89,22 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.030 ns at slow 1.08 V 125 C, hold +0.085 ns at fast (R26p, R26r); top setup +0.221 ns at sign-off (+0.031 ns in flat timing across the hierarchy), hold +0.083 ns, met in every mode and corner, routed with 0 router violations | R26p, R26r, R34, R35 |
+| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.030 ns at slow 1.08 V 125 C, hold +0.085 ns at fast (R26p, R26r, R37); top setup +0.211 ns at sign-off (+0.031 ns in flat timing across the hierarchy), hold +0.078 ns, met in every mode and corner, routed with 0 router violations | R26p, R26r, R37 |
 | throughput | 1 bin per collector per cycle | 1.0000 (`FIGURE bins_per_cycle`, workload run) | R09 sign-off bench |
 | latency, sample to row write | at most 18 cycles | 13 cycles at `TAPS` = 8, held by an RTL assertion in every run | R09 sign-off bench |
 | design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 (R01); the partition now synthesizes to 12,656 with Booth multipliers | R01, R13 |
-| partition utilization | 53% | 62.4% of the free core, routed (`check-layout`) | R35 |
-| top utilization | 52% | 50.2% of the free core with the upper channel open to cells (`check-layout`); 52.2% with it closed at global route (R29); the narrower outline of R31 overflowed | R34, R35, R29, R31 |
-| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,417,398 um2; partition 1,030,753 um2 | R34, R26p, R35 |
+| partition utilization | 53% | 62.4% of the free core, routed (`check-layout`) | R37 |
+| top utilization | 52% | 51.0% of the free core with the upper channel open to cells (`check-layout`; 50.2% before the mends, R35); 52.2% with it closed at global route (R29); the narrower outline of R31 overflowed | R37, R35, R29, R31 |
+| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,417,398 um2; partition 1,030,753 um2 | R37, R26p |
 | channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL); top 24 of 30 (80% against 85%) and 19 of 20 in control, one proved equivalent and one set aside | R09, R34, R35 |
-| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p); top 1.04% on VDD and 0.93% on VSS at 167.0 mW, fed at the ten TopMetal2 taps; both levels added and scaled to 1.25 times, 1.39% and 1.24% against 2% (`make check-ir`, estimate: typical-corner power) | R26p, R34, R35 |
-| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p); top: LVS and antenna clean, the partitions read as black boxes; DRC: only the 39 density markers in the 800 um windows over the notch, which the kit's deck divides by the whole window (`tool:` rows; `make check-window-density` passes on the windows' parts inside the L) | R26p, R34, R35 |
-| decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um (R09d); top decap in every stretch, 145 groups, 85.7 um | R09d, R34, R35 |
-| memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R34, R35 |
-| scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R34, R35 |
-| no control output unknown after reset | four-state simulation | passes (`make check-xreset`) | `3217f75`, R35 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL and in R37); top 23 of 30 (76.7% against 85%) and 20 of 20 in control, one proved equivalent (24 of 30 before the mends, R35) | R09, R36, R37 |
+| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p, R37); top 1.12% on VDD and 0.93% on VSS at 168.9 mW, fed at the ten TopMetal2 taps; both levels added and scaled to 1.25 times, 1.50% and 1.24% against 2% (`make check-ir`, estimate: typical-corner power) | R26p, R37 |
+| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p, R37); top: LVS and antenna clean, the partitions read as black boxes; DRC: only the 40 density markers in the 800 um windows over the notch, which the kit's deck divides by the whole window (`tool:` rows; `make check-window-density` passes on the windows' parts inside the L); the strict antenna reading fails on two SRAM inputs (232.9 and 239.9, `make check-antenna-strict`) | R26p, R37 |
+| decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um (R09d); top decap in every stretch, 145 groups, 2.33%, 85.7 um | R09d, R37 |
+| memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R37 |
+| scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R37 |
+| no control output unknown after reset | four-state simulation | passes (`make check-xreset`) | `3217f75`, R37 |
 
 ## Tools
 
@@ -131,11 +140,12 @@ any did. The checks
 `check-layout` need the top's routed database. `check-flat` reads the flow's
 nominal SPEF, or with `FLAT_PARASITICS=signoff` sign-off's extraction of
 each corner from the last sign-off runs, as `make signoff` does. In the
-release run R35, `check-scan`, `check-xreset`, `check-bist`,
+release run R37, `check-scan`, `check-xreset`, `check-bist`,
 `check-offgrid`, `check-window-density`, `check-flat` (setup +0.031 ns,
-hold +0.083 ns in every mode) and `check-ir` (1.39% and 1.24%) pass, and
-`check-layout` fails only on the top's utilization (50.2%), with the figure
-in `signoff/pending`. Since the top's DRC reads the partitions as
+hold +0.078 ns in every mode) and `check-ir` (1.50% and 1.24%) pass, and
+`check-layout` fails only on the top's utilization (51.0%), with the figure
+in `signoff/pending`. `check-antenna-strict`, added after R37's run and
+run on its GDS, fails on two SRAM inputs (232.9 and 239.9). Since the top's DRC reads the partitions as
 black boxes, `check-offgrid` also covers the kit's SRAMs inside them, which
 sign-off no longer opens.
 
