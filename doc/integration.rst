@@ -256,7 +256,9 @@ item                                     state                                  
 antenna, strict reading                  two SRAM inputs over 220 (232.9 in the       none
                                          partition, 239.9 at the top) in
                                          ``make check-antenna-strict``; sign-off's
-                                         antenna check passes
+                                         antenna check passes. The flow's diodes
+                                         beside SRAM inputs (R38) clear the
+                                         partition; the top is not rebuilt
 density windows wholly in the notch      4 windows, judged only in the chip           none
 keep-out for the analog ring             not defined                                  none
 =======================================  ===========================================  ================================

@@ -60,6 +60,7 @@ R36    772cdef   tae_collector    routed (h)    +0.030     0.000      +0.085    
 R36    772cdef   mocoa_tae        global route  -1.626     -7.033     +0.064     25        -    -
 R37    e7cd8f6   tae_collector    release (i)   +0.030     0.000      +0.085     -         0    0.239
 R37    e7cd8f6   mocoa_tae        release (i)   +0.211     0.000      +0.078     25        40   0.629
+R38    (j)       tae_collector    routed (j)    +0.025     0.000      +0.086     -         0    0.244
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -203,3 +204,9 @@ top's ``make signoff`` run failed only the record check, on the endpoints
 under exceptions (739 against 757); a second run with ``--record`` renewed
 ``runs/signoff.csv``. The top is open on mutants (23 of 30) and the density
 windows over the notch (40 markers). Overflow is R36's global route.
+
+(j) R38 (record ``r38_sram_input_diodes.rst``) is the partition's flow from
+``5_1_grt`` with a diode beside each SRAM input whose driver is more than
+50 um away, at the commit that adds it, in a scratch build, and its
+sign-off (``SIGNOFF PASS``, no lock beside the scratch checkout). The top
+was not run with it.

@@ -28,8 +28,13 @@ runs and the project's checks (records
 [runs/r36_top_mends.rst](runs/r36_top_mends.rst) and
 [runs/r37_top_signoff.rst](runs/r37_top_signoff.rst)). The design is not
 signed off: the partition is, the top is not. Later commits add the checks
-`check-antenna-strict` and `clock-insertion` and change no input of the
-flow.
+`check-antenna-strict` and `clock-insertion`, and then a diode beside each
+SRAM input whose driver is far (R38, record
+[runs/r38_sram_input_diodes.rst](runs/r38_sram_input_diodes.rst)). That
+change gives the partition a new layout, which passes the strict antenna
+check and gives `SIGNOFF PASS tae_collector: 29 passed` in a scratch
+build; the top has not been built with it. So `make signoff` at the newest
+commit rebuilds both levels, and the figures below are release 1.1's.
 
 Release 1.1 carries five mends of the top's RTL, each with a check in the
 testbench: the words of the bridge's clock-crossing FIFOs have no reset, a
@@ -73,8 +78,8 @@ or in the run records:
   finds an SRAM input in the partition at a ratio of 232.9 and one at the
   top's threshold SRAM at 239.9, against 200 and the 220 that those notes
   let stand. Sign-off's antenna check passes at both levels. A diode beside
-  each SRAM input with a distant driver is the mend; it changes both
-  layouts and is not in release 1.1.
+  each SRAM input with a distant driver is the mend (R38): the partition
+  built with it has no net over 200; the top is not yet built with it.
 
 `make handoff` on the release build gathers all 26 views of both levels
 with their manifest.
