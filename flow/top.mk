@@ -171,8 +171,9 @@ TOP_FINAL_FROM ?= 5_4_eco
 TOP_DRT_END_ITER ?=
 # The detailed route and the ECO run at a thread count of their own, so that
 # a rebuild repeats the route that a trial made; the stages before them run
-# at THREADS.
-TOP_ROUTE_THREADS ?= 8
+# at THREADS. Eleven and the partition's sign-off at -j 4, which make signoff
+# runs beside the top's flow, fill the machine's 15 cores.
+TOP_ROUTE_THREADS ?= 11
 5_2_drt_threads = $(TOP_ROUTE_THREADS)
 5_3_eco_threads = $(TOP_ROUTE_THREADS)
 5_4_eco_threads = $(TOP_ROUTE_THREADS)
