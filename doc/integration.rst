@@ -161,6 +161,30 @@ sign-off's hold and port-skew checks pass on it. The top builds its tree
 below taps over compact groups of registers, balanced by measured arrival
 (specification, Clock trees). The top's timing views carry these latencies
 in their arcs and are written without the clock ports' driving cell.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's port
+registers (``at_mean_arrival`` in the SDC), and not from the clock pin. The
+budgets of the samples, encoders, events and APB are in the specification
+(Timing budgets). The others, and the drivers and loads that the sign-off
+assumes, are set in ``flow/sdc/mocoa_tae.sdc``:
+
+=========================================  =====  ==============  ======  =====
+ports                                      clock  outside         driver  load
+=========================================  =====  ==============  ======  =====
+``tms``, ``tdi``                           tck    10.0 ns in      buf_2   -
+``tdo`` (falling edge of ``tck``)          tck    10.0 ns out     -       20 fF
+``test_mode``, ``scan_en``, ``scan_in``    clk    2.0 ns in       buf_2   -
+``scan_out``                               clk    2.0 ns out      -       20 fF
+``evt_data``, ``evt_valid``                clk    as specified    -       40 fF
+``prdata``, ``pready``, ``pslverr``        pclk   as specified    -       20 fF
+other data inputs                                 as specified    buf_2   -
+``rst_n``, ``presetn``, ``trst_n``                8.0 ns at most  buf_2   -
+resets in shift                            own    2.0 ns in       buf_2   -
+=========================================  =====  ==============  ======  =====
+
 The resets are asserted asynchronously, and their release is bounded by
 ``set_max_delay`` rather than timed to an edge. In shift mode the tester
 drives ``clk``, ``pclk`` and ``tck`` together at 25 MHz, and the functional

@@ -20,21 +20,10 @@ and their records are in [runs/](runs/).
 
 ## Status
 
-Release 1.1 is commit `e7cd8f6`, built by `make signoff` from an empty
-`build/` in two runs: R36 at `772cdef` built both levels up to the top's
-`6_final` and was stopped there, and R37 at `e7cd8f6`, which changes only
-documents, found every stage current and made the top's GDS, both sign-off
-runs and the project's checks (records
+Release 1.1 is commit `e7cd8f6` (records
 [runs/r36_top_mends.rst](runs/r36_top_mends.rst) and
 [runs/r37_top_signoff.rst](runs/r37_top_signoff.rst)). The design is not
-signed off: the partition is, the top is not. Later commits add the checks
-`check-antenna-strict` and `clock-insertion`, and then a diode beside each
-SRAM input whose driver is far (R38, record
-[runs/r38_sram_input_diodes.rst](runs/r38_sram_input_diodes.rst)). That
-change gives the partition a new layout, which passes the strict antenna
-check and gives `SIGNOFF PASS tae_collector: 29 passed` in a scratch
-build; the top has not been built with it. So `make signoff` at the newest
-commit rebuilds both levels, and the figures below are release 1.1's.
+signed off: the partition is, the top is not.
 
 Release 1.1 carries five mends of the top's RTL, each with a check in the
 testbench: the words of the bridge's clock-crossing FIFOs have no reset, a
@@ -45,18 +34,15 @@ since release 1.0 (`db6e220`, run R35). Every ECO stage of the top's flow
 ran again on the mended RTL, so no earlier ECO script or patch is set
 aside.
 
-- `tae_collector`: `SIGNOFF PASS tae_collector: 30 passed` (R36 and R37),
-  and `--release` passes too (R36). Setup +0.030 ns, hold +0.085 ns, DRC,
+- `tae_collector`: `SIGNOFF PASS tae_collector: 30 passed` (R37), and
+  `--release` passes too (R36). Setup +0.030 ns, hold +0.085 ns, DRC,
   LVS, antenna, IR drop 0.074%, gate-level simulation, mutants 27 of 30.
 - `mocoa_tae`: `SIGNOFF OPEN mocoa_tae (not signed off): 28 passed; open:
   mutants, drc` (R37). Setup +0.211 ns and hold +0.078 ns in every
   mode and corner, slew and capacitance, routing (0 router violations),
   LVS, antenna, crossings, equivalence, the power grid, IR drop, clocks
   (port skew and clock-pin slew), gate-level simulation, bench and coverage
-  pass. In R37's `make signoff` the record check failed on one figure, the
-  endpoints under exceptions (739 against release 1.0's 757); a second run
-  of the same GDS with `--record` renewed `runs/signoff.csv`. `--release`
-  was not run at the top, since it is open.
+  pass. `--release` was not run at the top, since it is open.
 - The project's checks: `check-scan`, `check-xreset`, `check-bist`,
   `check-flat`, `check-offgrid`, `check-ir` and `check-window-density` pass;
   `check-layout` fails on the top's utilization, and `check-antenna-strict`
@@ -84,10 +70,22 @@ or in the run records:
 `make handoff` on the release build gathers all 26 views of both levels
 with their manifest.
 
+Commits after release 1.1 add the checks `check-antenna-strict` and
+`clock-insertion`, and a diode beside each SRAM input whose driver is more
+than 50 um away (R38, record
+[runs/r38_sram_input_diodes.rst](runs/r38_sram_input_diodes.rst)). With
+those diodes the partition has no net over 200 in the strict antenna check
+and gives `SIGNOFF PASS tae_collector: 29 passed` in a scratch build. The
+top has not been built with them, so `make signoff` at the newest commit
+rebuilds both levels, and the figures in this section are release 1.1's.
+
 The RTL changed after freeze only where reports called for it: the
-partition's latency assertions (runs.rst) and the four registered long wires
-(record R21). The outline solved at freeze and its later forms are derived
-in the specification (Floorplan).
+partition's latency assertions (runs.rst), the four registered long wires
+(record R21), and the five mends of the top in release 1.1 named above (the
+bridge's FIFO words without reset, the BIST run that keeps an idle track's
+run open, and the TAP's run selection, fail bits and start). The outline
+solved at freeze and its later forms are derived in the specification
+(Floorplan).
 
 Measured against the targets of the requirements. Each figure names the run
 in [runs/runs.rst](runs/runs.rst) that gave it.
