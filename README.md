@@ -63,9 +63,7 @@ or in the run records:
   joined only by a higher metal (sign-off's closing notes, ihp-sg13g2)
   finds an SRAM input in the partition at a ratio of 232.9 and one at the
   top's threshold SRAM at 239.9, against 200 and the 220 that those notes
-  let stand. Sign-off's antenna check passes at both levels. A diode beside
-  each SRAM input with a distant driver is the mend (R38): the partition
-  built with it has no net over 200; the top is not yet built with it.
+  let stand. Sign-off's antenna check passes at both levels.
 
 `make handoff` on the release build gathers all 26 views of both levels
 with their manifest.
