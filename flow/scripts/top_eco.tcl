@@ -274,10 +274,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    # The last ECO stage runs its one round as round 1 again, so the decap
+    # that 5_3_eco put back under the same prefix is left out of the count.
+    set decap_before {}
+    foreach inst [$block getInsts] {
+        if {[string match DECAP_ECO${round}_* [$inst getName]]} {
+            dict set decap_before [$inst getName] 1
+        }
+    }
     filler_placement -prefix DECAP_ECO${round}_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
     set decap_added 0
     foreach inst [$block getInsts] {
-        if {![string match DECAP_ECO${round}_* [$inst getName]]} continue
+        set name [$inst getName]
+        if {![string match DECAP_ECO${round}_* $name] || [dict exists $decap_before $name]} continue
         if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
             odb::dbInst_destroy $inst
         } else {
