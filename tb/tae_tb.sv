@@ -1691,10 +1691,18 @@ module tae_tb;
 
   // RUN HELD OPEN THROUGH A BIST RUN
   // Every bin passes a zero threshold, so each track is one run of 4,096
-  // bins. IDLE cuts a track near bin 797 and a BIST run fills the gap.
+  // bins. IDLE cuts a track near bin 797, and a BIST run or an aborted one
+  // fills the gap. The gaps follow each other in one stream.
   localparam int GAP_ZONES = 41;
   localparam int GAP_IDLE_CYCLE = 768;   // after the event of the whole track before
   localparam int GAP_LENGTH_SLACK = 60;  // crossing to event port, with margin
+  localparam logic [17:0] PARTITION_SRAMS = 18'h0_FFFF;
+
+  // Gap kinds
+  localparam int GAP_RUN = 0;
+  localparam int GAP_PARTITION_RUN = 1;
+  localparam int GAP_START_ABORT = 2;
+  localparam int GAP_TMS_ABORT = 3;
 
   task automatic gap_zones();
     for (int z = 0; z < GAP_ZONES; z++) apb_write(ADDR_ZONE + 12'(4 * z), 32'd0);
@@ -1712,20 +1720,132 @@ module tae_tb;
     end
   endtask
 
-  task automatic open_run_check();
+  task automatic gap_bist(input int kind, input string name);
     logic [3:0] captured_ir;
+    bit start_held;
+    logic [17:0] done;
+    logic [17:0] failed;
+    real limit_ns;
+    tap_ir_scan(IR_MBIST, captured_ir);
+    case (kind)
+      GAP_RUN: begin
+        bist_run(ALL_SRAMS, name);
+        gap_zones();
+      end
+
+      // The threshold SRAM is not selected, so the zone words stay
+      GAP_PARTITION_RUN: bist_run(PARTITION_SRAMS, name);
+
+      // The top march on 256 words ends near cycle 2,560 and the partitions'
+      // on 512 words near 5,120, so start is cleared once the top SRAMs
+      // read done and the partitions' arrays are half marched.
+      GAP_START_ABORT: begin
+        mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+        limit_ns = $realtime + 100000.0;
+        do mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+        while ((done & TOP_SRAMS) != TOP_SRAMS && $realtime < limit_ns);
+        $display("%s: start cleared at done 0x%05h", name, done);
+        if (done != TOP_SRAMS)
+          fail($sformatf("%s: start is cleared with only the top SRAMs done: done 0x%05h", name, done));
+        mbist_scan(1'b0, ALL_SRAMS, start_held, done, failed);
+        wait_status(BIT_BIST_ACTIVE, 32'd0, 10, {name, ": clearing start ends the run"});
+        mbist_scan(1'b0, ALL_SRAMS, start_held, done, failed);
+        if (done != 18'd0 || failed != 18'd0)
+          fail($sformatf("%s: aborted run leaves no done or fail: done 0x%05h fail 0x%05h", name, done, failed));
+        gap_zones();
+      end
+
+      GAP_TMS_ABORT: begin
+        mbist_scan(1'b1, ALL_SRAMS, start_held, done, failed);
+        repeat (2000) @(posedge clk);
+        wait_status(BIT_BIST_ACTIVE, BIT_BIST_ACTIVE, 5, {name, ": BIST_ACTIVE before Test-Logic-Reset"});
+        tap_reset();
+        wait_status(BIT_BIST_ACTIVE, 32'd0, 5, {name, ": Test-Logic-Reset through TMS ends the run"});
+        gap_zones();
+      end
+
+      default: stop($sformatf("gap kind %0d exists", kind));
+    endcase
+  endtask
+
+  // Cuts the track after the whole one at index whole, fills the gap and
+  // leaves whole at the next whole track
+  task automatic open_run_gap(input int kind, input string name, inout int whole);
     logic [31:0] drops;
     logic [63:0] cut_event;
+    logic [15:0] flat_peak;
     longint track_end;
     longint idle_first;
     longint idle_last;
-    int whole;
+    int previous;
     int at_idle;
     int after_gap;
     int cut_index;
     int interrupted;
     int shortest;
     int longest;
+    int odd_peak;
+    extend_deadline(3.0e6);
+    if (whole < 0) stop($sformatf("%s: a whole track comes out before the gap", name));
+
+    // IDLE near bin 797 of the next track
+    track_end = cycle;
+    previous = whole;
+    flat_peak = event_log[whole][22:7];
+    interrupted = event_log[whole][63:48] + 1;
+    while (cycle < track_end + GAP_IDLE_CYCLE) @(posedge clk);
+    idle_first = cycle;
+    apb_write(ADDR_CTRL, 32'd1);
+    idle_last = cycle;
+    wait_status(BIT_IDLE_READY, BIT_IDLE_READY, 60, {name, ": IDLE_READY rises while a cut track holds its run open"});
+    at_idle = event_log.size();
+
+    gap_bist(kind, name);
+    apb_write(ADDR_CTRL, 32'd0);
+    after_gap = event_log.size();
+    wait_whole_track(after_gap, 4, whole);
+
+    // The cut run comes first after the gap
+    cut_index = -1;
+    for (int i = (whole < 0 ? event_log.size() : whole) - 1; i > previous; i--)
+      if (event_log[i][63:48] == 16'(interrupted)) cut_index = i;
+    shortest = int'(idle_first - track_end);
+    longest = int'(idle_last - track_end) + GAP_LENGTH_SLACK;
+    $display("%s: track %0d cut, %0d events before IDLE, %0d at the gap, whole track at %0d, cut event at %0d",
+             name, interrupted, at_idle, after_gap, whole, cut_index);
+    if (whole < 0) fail($sformatf("%s: tracks come out again after the gap", name));
+    if (cut_index < 0) begin
+      fail($sformatf("%s: run held open by cut track %0d comes out after the gap: no event of it", name, interrupted));
+    end else begin
+      cut_event = event_log[cut_index];
+      $display("%s: cut event %016h, length %0d, expected %0d to %0d",
+               name, cut_event, cut_event[35:23], shortest, longest);
+      if (cut_index != after_gap)
+        fail($sformatf("%s: run of cut track %0d is the first event after the gap: event %0d of %0d, gap at %0d",
+                       name, interrupted, cut_index, event_log.size(), after_gap));
+      if (cut_event[47:36] != 12'd0 || cut_event[0] != 1'b1 || int'(cut_event[35:23]) < shortest ||
+          int'(cut_event[35:23]) > longest)
+        fail($sformatf("%s: run of cut track %0d comes out with start 0, length %0d to %0d and cut 1: %016h",
+                       name, interrupted, shortest, longest, cut_event));
+    end
+
+    // Rows that still held march data would raise the peak
+    odd_peak = -1;
+    for (int i = after_gap; i < event_log.size() && (whole < 0 || i <= whole); i++)
+      if (event_log[i][22:7] != flat_peak && odd_peak < 0) odd_peak = i;
+    if (odd_peak >= 0)
+      fail($sformatf("%s: events after the gap carry the flat peak %0d: event %0d is %016h",
+                     name, flat_peak, odd_peak, event_log[odd_peak]));
+
+    apb_read(ADDR_EVT_DROPS, drops);
+    if (drops != 0) begin
+      fail($sformatf("%s: no event dropped across the gap, EVT_DROPS %0d", name, drops));
+      apb_write(ADDR_EVT_DROPS, 32'd0);
+    end
+  endtask
+
+  task automatic open_run_check();
+    int whole;
     extend_deadline(3.0e6);
 
     // One bin a cycle, ADVANCE at every bin 0
@@ -1737,54 +1857,18 @@ module tae_tb;
     apb_write(ADDR_PITCH, 32'h1000);
     gap_zones();
     bins_every_cycle();
-
-    // IDLE near bin 797 of the track after a whole one
     wait_whole_track(0, 6, whole);
     if (whole < 0) stop("tracks of one run each come out at one bin per cycle");
-    track_end = cycle;
-    interrupted = event_log[whole][63:48] + 1;
-    while (cycle < track_end + GAP_IDLE_CYCLE) @(posedge clk);
-    idle_first = cycle;
-    apb_write(ADDR_CTRL, 32'd1);
-    idle_last = cycle;
-    wait_status(BIT_IDLE_READY, BIT_IDLE_READY, 60, "IDLE_READY rises while a cut track holds its run open");
-    at_idle = event_log.size();
 
-    tap_ir_scan(IR_MBIST, captured_ir);
-    bist_run(ALL_SRAMS, "BIST while a cut track holds its run open");
-    gap_zones();
-    apb_write(ADDR_CTRL, 32'd0);
-    after_gap = event_log.size();
-    wait_whole_track(after_gap, 4, whole);
+    open_run_gap(GAP_RUN, "BIST while a cut track holds its run open", whole);
+    open_run_gap(GAP_PARTITION_RUN, "partition BIST while a cut track holds its run open", whole);
+    open_run_gap(GAP_START_ABORT, "BIST aborted by start while a cut track holds its run open", whole);
+    open_run_gap(GAP_TMS_ABORT, "BIST aborted through TMS while a cut track holds its run open", whole);
+
     apb_write(ADDR_CTRL, 32'd1);
     encoder_on = 1'b0;
     repeat (200) @(posedge clk);
     logging = 1'b0;
-
-    // The cut run comes first after the gap
-    cut_index = -1;
-    for (int i = whole - 1; i >= 0; i--) if (event_log[i][63:48] == 16'(interrupted)) cut_index = i;
-    shortest = int'(idle_first - track_end);
-    longest = int'(idle_last - track_end) + GAP_LENGTH_SLACK;
-    $display("open run: track %0d cut, %0d events before IDLE, %0d at the gap, whole track at %0d, cut event at %0d",
-             interrupted, at_idle, after_gap, whole, cut_index);
-    if (whole < 0) fail("tracks come out again after the BIST run");
-    if (cut_index < 0) begin
-      fail($sformatf("run held open by cut track %0d comes out after the gap, across the BIST run: no event of it",
-                     interrupted));
-    end else begin
-      cut_event = event_log[cut_index];
-      $display("open run: cut event %016h, length %0d, expected %0d to %0d", cut_event, cut_event[35:23], shortest, longest);
-      if (cut_index != after_gap)
-        fail($sformatf("run of cut track %0d is the first event after the gap: event %0d of %0d, gap at %0d",
-                       interrupted, cut_index, event_log.size(), after_gap));
-      if (cut_event[47:36] != 12'd0 || cut_event[0] != 1'b1 || int'(cut_event[35:23]) < shortest ||
-          int'(cut_event[35:23]) > longest)
-        fail($sformatf("run of cut track %0d comes out with start 0, length %0d to %0d and cut 1: %016h",
-                       interrupted, shortest, longest, cut_event));
-    end
-    apb_read(ADDR_EVT_DROPS, drops);
-    if (drops != 0) fail($sformatf("no event dropped across the BIST run, EVT_DROPS %0d", drops));
   endtask
 
   // MBIST RESULTS
