@@ -90,7 +90,8 @@ First review
      - A run starts only when the function is idle and drained. A run or an
        abort empties the queue and resynchronizes the merges. Fail is set
        before done and captured only where the synchronized done is high.
-     - ``test=bist``
+     - ``test=bist``, with complete, partitions-only and aborted runs (by
+       start and by TMS) across an open run
    * - DR-10
      - With pins mid-edge, ``u_col1``'s interface needed 112 nets in a 30 um
        channel that gives 86 tracks at 70%.
