@@ -159,7 +159,7 @@ TOP_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place
 5_4_eco_before = 5_3_eco
 # The ECO stage also makes the scan ECO's moves (top_scan_eco.tcl), which
 # take a synchronizer's first stage off a lockup latch. A last round of the
-# same ECO (5_4_eco) repairs what the route of the second round left: R32's
+# same ECO (5_4_eco) repairs what the route of 5_3_eco's last round left: R32's
 # second round repaired setup to +0.063 ns, and its route read -0.170 ns,
 # so the last round repairs setup to a margin of 0.2 ns, and first buffers
 # every logic gate on a path within that margin whose output slew is over

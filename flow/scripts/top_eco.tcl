@@ -330,6 +330,15 @@ antenna nets over the ratio $violations; router violations $router"
     if {$violations > 0 || $router > 0} {
         break
     }
+
+    # After repair_antennas the global router keeps its own routes of the
+    # nets that took diodes, and the next round's repair_timing stopped on
+    # one of them (GRT-0703, R39). A fresh process reads the routes from the
+    # database, so the stage ends here and the next stage repairs on.
+    if {$pass > 1} {
+        puts "round $round: antennas repaired, so this stage ends"
+        break
+    }
     set clean [expr {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0
         && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
     if {$clean} {
