@@ -57,7 +57,7 @@ Every pin reaches 1 um in from its edge. ``make pin-spans`` prints each
 group's edge, layers and span from the routed top.
 
 ============  ==========================================  ================  ========================================  ==========================
-group         ports                                       edge              place                                     span (R37)
+group         ports                                       edge              place                                     span (R39)
 ============  ==========================================  ================  ========================================  ==========================
 control       ``clk``, ``rst_n``, ``enc_*``               west              mouth of the channel between u_col1 and   y 668.54 to 677.56 um
                                                                             u_col2, centred with JTAG
@@ -112,10 +112,10 @@ nothing over the block.
 
 The drop limit is 2% of the supply at 1.25 times peak power for both levels
 together. ``make check-ir`` adds each level's worst drop from its own
-sign-off, with the taps as ideal sources. On R19 it gives 1.452% on VDD and
-1.299% on VSS. These are estimates, because power is taken at the typical
+sign-off, with the taps as ideal sources. On R39 it gives 1.451% on VDD and
+1.275% on VSS. These are estimates, because power is taken at the typical
 corner from the SRAMs' views, and each partition counts at the top with the
-28.1 mW of its own run. Any drop in the chip's grid before the taps comes on
+28.4 mW of its own run. Any drop in the chip's grid before the taps comes on
 top of them.
 
 Keep-out at the capture block
@@ -133,28 +133,28 @@ Clocks
 
 All three clocks enter on the west edge, each through a single pin: ``clk``
 on Metal3 at y 668.64 um, ``tck`` on Metal5 at y 677.46 um and ``pclk`` on
-Metal3 at y 1315.02 um (R37, ``make pin-spans``; the same in R34). The SDC assumes a ``sg13g2_buf_4`` driving
+Metal3 at y 1315.02 um (R39, ``make pin-spans``; the same in R37). The SDC assumes a ``sg13g2_buf_4`` driving
 each clock. The block's trees are built inside, so the chip sees each clock
 pin as a sink with the insertion delay below: the mean propagated arrival at
 the clock pins of the clock's registers, read by ``make clock-insertion`` on
-R37's routed top with sign-off's extraction of each corner in the func mode
+R39's routed top with sign-off's extraction of each corner in the func mode
 and the SDC's 5% derates (late at slow and typical, early at fast), and on
 R26p's routed partition with its own sign-off's extraction.
 
 ==========================  ======  =======  ======  ==================  ==========
 clock pin                   slow    typical  fast    slow, min to max    run
 ==========================  ======  =======  ======  ==================  ==========
-``clk`` (3,949 registers)   3.175   2.029    1.255   2.936 to 3.379      R37
-``pclk`` (244)              1.803   1.153    0.709   1.673 to 1.835      R37
-``tck`` (110, rising edge)  1.048   0.670    0.412   1.039 to 1.057      R37
+``clk`` (3,949 registers)   3.238   2.085    1.302   2.984 to 3.500      R39
+``pclk`` (244)              1.774   1.130    0.692   1.652 to 1.790      R39
+``tck`` (110, rising edge)  1.035   0.660    0.405   1.027 to 1.042      R39
 partition ``clk`` pin       1.771   1.129    0.769   1.583 to 1.873      R26p
 ==========================  ======  =======  ======  ==================  ==========
 
 Figures are in ns. The one register of ``tck`` on the falling edge is left
 out, and so are the two SRAMs of ``clk``, whose clock pins the tree reaches
-earlier: 1.836 ns (threshold SRAM) and 1.623 ns (event SRAM) at slow. The
+earlier: 2.016 ns (threshold SRAM) and 1.632 ns (event SRAM) at slow. The
 top's tree reaches the first cell behind the four partitions' ``clk`` pins
-at 2.156 (``u_col0``), 1.308 (``u_col1``), 1.313 (``u_col2``) and 1.576 ns
+at 2.254 (``u_col0``), 1.237 (``u_col1``), 1.246 (``u_col2``) and 1.490 ns
 (``u_col3``) at slow, and their registers a partition's latency later; the
 port budgets and the partitions' timing views carry that difference, and
 sign-off's hold and port-skew checks pass on it. The top builds its tree
@@ -196,11 +196,15 @@ inactive TDO state of IEEE 1149.1 must come from the chip.
 
 ``scan_en`` is held by case analysis in every sign-off mode, so
 ``make check-flat`` times its tree in shift with the case analysis lifted. On
-R37's routed block it reaches 10,232 scan flops and clock-gate enables between
-7.26 and 14.35 ns after the tester's clock edge at the slow corner, the 2.0 ns
-budget and the clock's arrival at the port registers included, with 9.83 ns
-of setup slack at 40 ns and 0.447 ns of hold slack at the fast corner. The
-tester must keep ``scan_en`` stable for that long after it changes.
+R39's routed block it reaches 10,232 scan flops and clock-gate enables between
+7.11 and 13.65 ns after the tester's clock edge at the slow corner, the 2.0 ns
+budget and the clock's arrival at the port registers included, with 9.88 ns
+of setup slack at 40 ns and 0.399 ns of hold slack at the fast corner. The
+tester must keep ``scan_en`` stable for that long after it changes. The flow
+drops the setup paths of ``scan_en``, so its tree is built for fanout, slew
+and capacitance alone, and its latest arrival moves from run to run (12.02 ns
+in R34, 14.35 ns in R37, whose latest path ran through 14 buffers, eight of
+them ``sg13g2_buf_1``).
 
 Reset and mode sequences
 ------------------------
@@ -230,15 +234,16 @@ Over the L, the block's global densities pass (R19: Activ 35.6%, Metal1 to
 Metal5 37.7% to 41.4%, TopMetal2 50.3%). The kit's 800 x 800 um windows that
 cover the notch fail in the block's own DRC, because the deck divides each
 window's shapes by the whole window, notch included (R19: AFil.g2 6, M1Fil.h
-6, M2Fil.h 10, M3Fil.h 6, M4Fil.h 6, M5Fil.h 5; the same 39 in R35; in R37 40, with M5Fil.h
-also in the window from (1600, 800) to (2400, 1600) um). In the window from
+6, M2Fil.h 10, M3Fil.h 6, M4Fil.h 6, M5Fil.h 5; the same 39 in R35; in R37
+and R39 40, with M5Fil.h also in the window from (1600, 800) to (2400, 1600)
+um). In the window from
 (2000, 800) to (2800, 1600) um, Metal1 covers 9.1% of the window and 37.6%
 of its part in the L. These windows can be judged only in the chip's GDS,
 with the capture block in the notch. Until then ``make
 check-window-density`` judges the 14 windows that the notch cuts over their
-part inside the L; in R37 the worst minimums are AFil.g2 32.35%, M1Fil.h
-34.66%, M2Fil.h 30.38%, M3Fil.h 34.87%, M4Fil.h 35.99% and M5Fil.h 38.09%
-against 25%, and the worst maximum M5Fil.k 56.69% against 75%. The 4
+part inside the L; in R39 the worst minimums are AFil.g2 32.37%, M1Fil.h
+34.66%, M2Fil.h 30.40%, M3Fil.h 34.48%, M4Fil.h 35.57% and M5Fil.h 39.06%
+against 25%, and the worst maximum M5Fil.k 56.45% against 75%. The 4
 windows wholly in the notch hold none of the block's shapes. The partition's TopMetal2 density
 (TM2.c) is met only in the top's GDS, where the top fills that layer over
 the partitions.
@@ -265,33 +270,28 @@ Open items
 
 Every row of the sign-off's pending list, with what stands in for it today,
 and the open items of integration itself. The partition has no open row. The
-top's figures are from release 1.1 (R36 and R37: ``make signoff`` from an
-empty ``build/`` at ``772cdef``, stopped after the top's ``6_final`` and
-finished at ``e7cd8f6``, which changes only documents). Its sign-off gives
-``SIGNOFF OPEN``: every check that misses does so under one of these rows.
+top's figures are from release 1.2 (R39). Its sign-off gives ``SIGNOFF
+OPEN``: every check that misses does so under one of these rows.
 
 =======================================  ===========================================  ================================
 item                                     state                                        stand-in
 =======================================  ===========================================  ================================
 ``mocoa_tae:drc:rule/*Fil.h``,           ``tool:`` rows, 40 markers in the windows    ``make check-window-density``
 ``mocoa_tae:drc:rule/AFil.g2``           over the notch
-``top_layout``                           utilization 51.0% against 52%                none
+``top_layout``                           utilization 50.8% against 52%                none
 ``mocoa_tae:mutants:all``                23 of 30 caught against 26                   none
-antenna, strict reading                  two SRAM inputs over 220 (232.9 in the       none
-                                         partition, 239.9 at the top) in
-                                         ``make check-antenna-strict``; sign-off's
-                                         antenna check passes. The flow's diodes
-                                         beside SRAM inputs (R38) clear the
-                                         partition; the top is not rebuilt
 density windows wholly in the notch      4 windows, judged only in the chip           none
 keep-out for the analog ring             not defined                                  none
 =======================================  ===========================================  ================================
 
+The strict reading of the antenna rule (``make check-antenna-strict``)
+passes at both levels in R39, with no net over 200.
+
 Setup, hold, slew and capacitance pass at the top in every mode and corner
-in R34, R35 and R37 (R30: setup -0.266 ns on 2 endpoints, 13 slew and 6 capacitance
+in R34, R35, R37 and R39 (R30: setup -0.266 ns on 2 endpoints, 13 slew and 6 capacitance
 pins over the limits on nets to the west-edge pins; R32: setup -0.170 ns).
 
 The crossings check failed on R30a, where a scan chain ran from a
 synchronizer's first stage into a lockup latch. The top's ECO stage now
-moves such a stage on the routed database, and R30 to R37 pass it. The DRC reads each partition as a
+moves such a stage on the routed database, and R30 to R39 pass it. The DRC reads each partition as a
 black box, since the partition's own DRC and LVS pass on the same GDS.

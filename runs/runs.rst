@@ -61,6 +61,9 @@ R36    772cdef   mocoa_tae        global route  -1.626     -7.033     +0.064    
 R37    e7cd8f6   tae_collector    release (i)   +0.030     0.000      +0.085     -         0    0.239
 R37    e7cd8f6   mocoa_tae        release (i)   +0.211     0.000      +0.078     25        40   0.629
 R38    (j)       tae_collector    routed (j)    +0.025     0.000      +0.086     -         0    0.244
+R39    d136389   tae_collector    release (k)   +0.025     0.000      +0.086     -         0    0.244
+R39    ae4dc65   mocoa_tae        global route  -2.099     -5.397     +0.053     51        -    -
+R39    d136389   mocoa_tae        release (k)   +0.155     0.000      +0.073     51        40   0.627
 =====  ========  ===============  ============  =========  =========  =========  ========  ===  ======
 
 Records: ``r01_taps.rst`` (filter size against the cell budget),
@@ -72,7 +75,8 @@ Records: ``r01_taps.rst`` (filter size against the cell budget),
 ``r18_rebuild_and_top_signoff.rst``, ``r19_fill_and_top_drc.rst``,
 ``r20_top_grt_trials.rst``, ``r21_pins_outline_and_long_wires.rst``,
 ``r29_clock_taps_and_channels.rst``, ``r32_incremental_eco.rst``,
-``r35_release.rst``, ``r36_top_mends.rst``.
+``r35_release.rst``, ``r36_top_mends.rst``, ``r37_top_signoff.rst``,
+``r38_sram_input_diodes.rst``, ``r39_release_1_2.rst``.
 
 RTL freeze is declared on the RTL of commit ``49c54e3``, which R09 and R10
 were built from. A later RTL change needs a reason from a report, a review or
@@ -210,3 +214,14 @@ windows over the notch (40 markers). Overflow is R36's global route.
 50 um away, at the commit that adds it, in a scratch build, and its
 sign-off (``SIGNOFF PASS``, no lock beside the scratch checkout). The top
 was not run with it.
+
+(k) R39 (record ``r39_release_1_2.rst``) is release 1.2: R38's diodes at
+both levels. ``make signoff`` at ``ae4dc65`` on the machine's build folder
+found the partition current and ran the top from synthesis; its ECO
+stage stopped in its second round with GRT-0703, so ``d136389`` ends a
+stage after a round that repaired antennas, and ``make top-gds`` at
+``d136389`` finished the top. The top's sign-off ran with ``--record``
+and the partition's with ``--release``, both at ``d136389``. The
+partition gives ``SIGNOFF PASS``, the top ``SIGNOFF OPEN`` on mutants (23
+of 30) and the density windows over the notch (40 markers), and the
+strict antenna check passes at both levels.

@@ -1,18 +1,18 @@
 name,figure,value
 mocoa_tae,bench_bins_per_cycle,1
-mocoa_tae,cell_area_um2,629160
+mocoa_tae,cell_area_um2,627069
 mocoa_tae,core_area_um2,7.4174e+06
 mocoa_tae,die_area_um2,7.4174e+06
-mocoa_tae,excepted_endpoints,739
+mocoa_tae,excepted_endpoints,775
 mocoa_tae,exceptions,18
-mocoa_tae,hold_slack_ns,0.078423
+mocoa_tae,hold_slack_ns,0.072703
 mocoa_tae,max_delays_ns,8
 mocoa_tae,period_ns,8.503
-mocoa_tae,power_mw,168.917
-mocoa_tae,setup_slack_ns,0.211122
+mocoa_tae,power_mw,167.623
+mocoa_tae,setup_slack_ns,0.155282
 mocoa_tae,synth_cells,35374
-mocoa_tae,timed_endpoints,39443
-mocoa_tae,wire_length_um,2.82141e+06
+mocoa_tae,timed_endpoints,39461
+mocoa_tae,wire_length_um,2.83611e+06
 tae_collector,bench_bins_per_cycle,1
 tae_collector,cell_area_um2,239410
 tae_collector,core_area_um2,1.01348e+06

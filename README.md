@@ -11,7 +11,7 @@ thresholds them against a 256x32 SRAM of radial-zone thresholds and queues
 64-bit defect events in a 256x64 SRAM. Control is APB on its own clock, and an
 IEEE 1149.1 TAP runs memory BIST on all 18 SRAMs.
 
-![the merged top's filled GDS with its four partitions, release 1.1 (run R37; Metal2 to TopMetal1, fill hidden)](runs/img/r37_top_gds.png)
+![the merged top's filled GDS with its four partitions, release 1.2 (run R39; Metal2 to TopMetal1, fill hidden)](runs/img/r39_top_gds.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -20,62 +20,50 @@ and their records are in [runs/](runs/).
 
 ## Status
 
-Release 1.1 is commit `e7cd8f6` (records
-[runs/r36_top_mends.rst](runs/r36_top_mends.rst) and
-[runs/r37_top_signoff.rst](runs/r37_top_signoff.rst)). The design is not
+Release 1.2 is commit `d136389` (record
+[runs/r39_release_1_2.rst](runs/r39_release_1_2.rst)). The design is not
 signed off: the partition is, the top is not.
 
-Release 1.1 carries five mends of the top's RTL, each with a check in the
-testbench: the words of the bridge's clock-crossing FIFOs have no reset, a
-BIST run keeps a run that an idle track holds open, and the TAP keeps the
-run's selection, holds each fail bit with its done bit and clears start in
-Test-Logic-Reset however it is entered. The partition's RTL is unchanged
-since release 1.0 (`db6e220`, run R35). Every ECO stage of the top's flow
-ran again on the mended RTL, so no earlier ECO script or patch is set
-aside.
+Release 1.2 adds a diode beside each SRAM input whose driver is more than
+50 um away, at both levels, so that the stricter reading of the antenna
+rule passes (R38, R39). Its bench also drives the open run across a BIST
+run on the partitions alone and across runs aborted by start and by TMS.
+The RTL of both levels is release 1.1's. Release 1.1 carries five mends of
+the top's RTL, each with a check in the testbench: the words of the
+bridge's clock-crossing FIFOs have no reset, a BIST run keeps a run that
+an idle track holds open, and the TAP keeps the run's selection, holds each
+fail bit with its done bit and clears start in Test-Logic-Reset however it
+is entered. The partition's RTL is unchanged since release 1.0 (`db6e220`,
+run R35).
 
-- `tae_collector`: `SIGNOFF PASS tae_collector: 30 passed` (R37), and
-  `--release` passes too (R36). Setup +0.030 ns, hold +0.085 ns, DRC,
-  LVS, antenna, IR drop 0.074%, gate-level simulation, mutants 27 of 30.
+- `tae_collector`: `SIGNOFF PASS tae_collector: 30 passed`, and
+  `--release` passes too (R39). Setup +0.025 ns, hold +0.086 ns, DRC,
+  LVS, antenna, IR drop 0.075%, gate-level simulation, mutants 27 of 30.
 - `mocoa_tae`: `SIGNOFF OPEN mocoa_tae (not signed off): 28 passed; open:
-  mutants, drc` (R37). Setup +0.211 ns and hold +0.078 ns in every
-  mode and corner, slew and capacitance, routing (0 router violations),
-  LVS, antenna, crossings, equivalence, the power grid, IR drop, clocks
-  (port skew and clock-pin slew), gate-level simulation, bench and coverage
-  pass. `--release` was not run at the top, since it is open.
+  mutants, drc` (R39). Setup +0.155 ns and hold +0.073 ns in every mode and
+  corner, slew and capacitance, routing (0 router violations), LVS, antenna,
+  crossings, equivalence, the power grid, IR drop, clocks (port skew and
+  clock-pin slew), gate-level simulation, bench and coverage pass.
+  `--release` was not run at the top, since it is open.
 - The project's checks: `check-scan`, `check-xreset`, `check-bist`,
-  `check-flat`, `check-offgrid`, `check-ir` and `check-window-density` pass;
-  `check-layout` fails on the top's utilization, and `check-antenna-strict`
-  on two SRAM inputs.
+  `check-flat`, `check-offgrid`, `check-ir`, `check-window-density` and
+  `check-antenna-strict` pass, and `check-layout` fails on the top's
+  utilization.
 
 Open, each after the attempts recorded in [signoff/pending](signoff/pending)
 or in the run records:
 - Mutants at the top: 23 of 30 (76.7% against 85%). The seven survivors
   need partition streams that arrive apart, a pointer gap that the APB link
   never makes, or are equivalent.
-- Utilization of the top: 51.0% against 52%. The upper channel takes
+- Utilization of the top: 50.8% against 52%. The upper channel takes
   buffers and spares, so it counts as free core; narrowing the outline to
   52.5% (R31) overflowed 147 gcells at global route.
 - DRC at the top: only the 40 density markers in the 800 um windows over
   the notch, which the kit's deck divides by the whole window, notch
   included (`tool:` rows; `make check-window-density` stands in and passes).
-- Antenna, read strictly: a copy of the kit's deck that credits no driver
-  joined only by a higher metal (sign-off's closing notes, ihp-sg13g2)
-  finds an SRAM input in the partition at a ratio of 232.9 and one at the
-  top's threshold SRAM at 239.9, against 200 and the 220 that those notes
-  let stand. Sign-off's antenna check passes at both levels.
 
 `make handoff` on the release build gathers all 26 views of both levels
 with their manifest.
-
-Commits after release 1.1 add the checks `check-antenna-strict` and
-`clock-insertion`, and a diode beside each SRAM input whose driver is more
-than 50 um away (R38, record
-[runs/r38_sram_input_diodes.rst](runs/r38_sram_input_diodes.rst)). With
-those diodes the partition has no net over 200 in the strict antenna check
-and gives `SIGNOFF PASS tae_collector: 29 passed` in a scratch build. The
-top has not been built with them, so `make signoff` at the newest commit
-rebuilds both levels, and the figures in this section are release 1.1's.
 
 The RTL changed after freeze only where reports called for it: the
 partition's latency assertions (runs.rst), the four registered long wires
@@ -90,22 +78,22 @@ in [runs/runs.rst](runs/runs.rst) that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.030 ns at slow 1.08 V 125 C, hold +0.085 ns at fast (R26p, R26r, R37); top setup +0.211 ns at sign-off (+0.031 ns in flat timing across the hierarchy), hold +0.078 ns, met in every mode and corner, routed with 0 router violations | R26p, R26r, R37 |
+| core clock, extracted | 8.503 ns, no negative slack in any mode or corner | partition setup +0.025 ns at slow 1.08 V 125 C, hold +0.086 ns at fast; top setup +0.155 ns at sign-off (+0.025 ns in flat timing across the hierarchy), hold +0.073 ns, met in every mode and corner, routed with 0 router violations | R39 |
 | throughput | 1 bin per collector per cycle | 1.0000 (`FIGURE bins_per_cycle`, workload run) | R09 sign-off bench |
 | latency, sample to row write | at most 18 cycles | 13 cycles at `TAPS` = 8, held by an RTL assertion in every run | R09 sign-off bench |
 | design size | about 85,000 cells | 82,633 logic cells at `TAPS` = 8 (R01); the partition now synthesizes to 12,656 with Booth multipliers | R01, R13 |
-| partition utilization | 53% | 62.4% of the free core, routed (`check-layout`) | R37 |
-| top utilization | 52% | 51.0% of the free core with the upper channel open to cells (`check-layout`; 50.2% before the mends, R35); 52.2% with it closed at global route (R29); the narrower outline of R31 overflowed | R37, R35, R29, R31 |
-| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,417,398 um2; partition 1,030,753 um2 | R37, R26p |
+| partition utilization | 53% | 63.5% of the free core, routed (`check-layout`) | R39 |
+| top utilization | 52% | 50.8% of the free core with the upper channel open to cells (`check-layout`; 51.0% in R37, 50.2% before the mends, R35); 52.2% with it closed at global route (R29); the narrower outline of R31 overflowed | R39, R37, R35, R29, R31 |
+| outline (bounding box) | top at most 7,430,000 um2, partition at most 1,060,000 um2 | top 7,417,398 um2; partition 1,030,753 um2 | R39 |
 | channels between partitions | at most 30 um | 29.82, 29.82, 30.0 um | R05 |
-| coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL and in R37); top 23 of 30 (76.7% against 85%) and 20 of 20 in control, one proved equivalent (24 of 30 before the mends, R35) | R09, R36, R37 |
-| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.074% (28.3 mW, R26p, R37); top 1.12% on VDD and 0.93% on VSS at 168.9 mW, fed at the ten TopMetal2 taps; both levels added and scaled to 1.25 times, 1.50% and 1.24% against 2% (`make check-ir`, estimate: typical-corner power) | R26p, R37 |
-| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean (R26p, R37); top: LVS and antenna clean, the partitions read as black boxes; DRC: only the 40 density markers in the 800 um windows over the notch, which the kit's deck divides by the whole window (`tool:` rows; `make check-window-density` passes on the windows' parts inside the L); the strict antenna reading fails on two SRAM inputs (232.9 and 239.9, `make check-antenna-strict`) | R26p, R37 |
-| decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um (R09d); top decap in every stretch, 145 groups, 2.33%, 85.7 um | R09d, R37 |
-| memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R37 |
-| scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R37 |
-| no control output unknown after reset | four-state simulation | passes (`make check-xreset`) | `3217f75`, R37 |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.8% | R09, R39 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 18 (R09, again with R26's RTL and in R37 and R39); top 23 of 30 (76.7% against 85%) and 20 of 20 in control, one proved equivalent (24 of 30 before the mends, R35) | R09, R36, R37, R39 |
+| static IR drop | 0.4% partition, 1.2% top at peak power | partition 0.075% (28.4 mW); top 1.09% on VDD and 0.95% on VSS at 167.6 mW, fed at the ten TopMetal2 taps; both levels added and scaled to 1.25 times, 1.45% and 1.28% against 2% (`make check-ir`, estimate: typical-corner power) | R39 |
+| antenna, DRC with density and fill, LVS | clean, no waiver | partition: DRC, LVS and antenna clean; top: LVS and antenna clean, the partitions read as black boxes; DRC: only the 40 density markers in the 800 um windows over the notch, which the kit's deck divides by the whole window (`tool:` rows; `make check-window-density` passes on the windows' parts inside the L); the strict antenna reading (`make check-antenna-strict`) finds no net over 200 at either level | R39 |
+| decap, spares | every gap; 1.5% of instances, 100 um | partition 9,655 decap cells in every gap of four sites; 68 groups, 2.76%, 73.8 um (R09d); top decap in every stretch, 145 groups, 2.33%, 85.7 um | R09d, R39 |
+| memory BIST on final netlists | passes through the TAP | passes on the routed netlists of both levels; fails on a planted stuck cell (R09) | R39 |
+| scan shift through every chain | passes | 2 partition chains and 8 top chains pass on both routed levels | R39 |
+| no control output unknown after reset | four-state simulation | passes (`make check-xreset`) | `3217f75`, R39 |
 
 ## Tools
 
@@ -141,12 +129,11 @@ any did. The checks
 `check-layout` need the top's routed database. `check-flat` reads the flow's
 nominal SPEF, or with `FLAT_PARASITICS=signoff` sign-off's extraction of
 each corner from the last sign-off runs, as `make signoff` does. In the
-release run R37, `check-scan`, `check-xreset`, `check-bist`,
-`check-offgrid`, `check-window-density`, `check-flat` (setup +0.031 ns,
-hold +0.078 ns in every mode) and `check-ir` (1.50% and 1.24%) pass, and
-`check-layout` fails only on the top's utilization (51.0%), with the figure
-in `signoff/pending`. `check-antenna-strict`, added after R37's run and
-run on its GDS, fails on two SRAM inputs (232.9 and 239.9). Since the top's DRC reads the partitions as
+release run R39, `check-scan`, `check-xreset`, `check-bist`,
+`check-offgrid`, `check-window-density`, `check-antenna-strict`,
+`check-flat` (setup +0.025 ns, hold +0.073 ns in every mode) and
+`check-ir` (1.45% and 1.28%) pass, and `check-layout` fails only on the
+top's utilization (50.8%), with the figure in `signoff/pending`. Since the top's DRC reads the partitions as
 black boxes, `check-offgrid` also covers the kit's SRAMs inside them, which
 sign-off no longer opens.
 
